@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed against the statement of work before design work started, by readers who had no part in it and worked concrete cases through it. A second reading of the plan and the requirements added the cases S1 to S4. Each fault below was fixed in the plan and the specification before the RTL was written. The last column names the testbench run (``+test=NAME``), the model test or the flow run that shows the case.
+The architecture plan was reviewed against the statement of work before design work started, by readers who had no part in it and worked concrete cases through it. A second reading of the plan and the requirements added the cases S1 to S4. Each fault below was fixed in the plan and the specification before the RTL was written. The last column names the testbench run (``+test=NAME``), the model test or the flow run that shows the case. The faults of R1, R3, R6, R7, R9 and S1 are also planted back into the RTL by the sign-off's faults check, and each makes its testbench run fail (see the verification document, section Design review faults).
 
 .. list-table::
    :header-rows: 1

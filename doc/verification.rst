@@ -51,6 +51,43 @@ The draw at commit ffca84d, before the shared modules, left three other survivor
    * - ``waveform_valid`` held at 0 in the source's busy term
      - STATUS.SOURCE_BUSY then falls one cycle early at the end of a run, which no AHB access can resolve across the clock crossing
 
+Design review faults
+--------------------
+
+Six faults of the design review are planted again by the sign-off's faults check, each as a patch in ``tests/cases/faults`` applied to a copy of the project, and each makes its testbench run fail. In a run of ``signoff run --only faults`` (221 s) the bench reported the following first mismatches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Planted fault
+     - Run that fails
+     - First mismatch
+   * - R1
+     - the hold branch for 0x7FFFF and 0x7FFFE is removed from the coefficient rounding
+     - ``saturation``
+     - beat 76 of ``saturation_sign``, offset 0xfffe0000 for 0x0001ffff
+   * - R3
+     - the low band is truncated to the port's 24 bits instead of saturated
+     - ``saturation``
+     - sigma-delta sample 32 of ``saturation_overshoot``, 0x8fff74 for 0x7fffff
+   * - R6
+     - every tap takes the reference tap's stimulus
+     - ``calibration``
+     - beat 77 of ``calibration_l5``
+   * - R7
+     - the core side accepts a request without having seen it low after a core reset
+     - ``resets``
+     - sigma-delta sample 0 after a 1-cycle core reset during a table-swap write
+   * - R9
+     - the delay line output is not held at zero while the line fills
+     - ``resets``
+     - beat 7 of ``resets_base``, offset 0xfffffe64 for 0
+   * - S1
+     - in PM mode the port sends the plain saturated first difference
+     - ``pm_mode``
+     - sigma-delta sample 9 of ``pm_square``
+
 Own checks
 ----------
 

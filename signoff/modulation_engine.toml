@@ -109,3 +109,34 @@ reason = "lockup latch where scan chain 7 passes from fabric_clk to core_clk flo
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "burst type and protection carry no meaning for this slave, which treats SEQ like NONSEQ and BUSY like IDLE"
+
+# design review faults
+[[fault]]
+name = "coefficient_rounding"
+patch = "tests/cases/faults/coefficient_rounding.patch"
+fails = "bench:run/test=saturation"
+
+[[fault]]
+name = "low_band_wrap"
+patch = "tests/cases/faults/low_band_wrap.patch"
+fails = "bench:run/test=saturation"
+
+[[fault]]
+name = "request_after_core_reset"
+patch = "tests/cases/faults/request_after_core_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "stale_delay_words"
+patch = "tests/cases/faults/stale_delay_words.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "pm_plain_difference"
+patch = "tests/cases/faults/pm_plain_difference.patch"
+fails = "bench:run/test=pm_mode"
+
+[[fault]]
+name = "shared_tap_stimulus"
+patch = "tests/cases/faults/shared_tap_stimulus.patch"
+fails = "bench:run/test=calibration"
