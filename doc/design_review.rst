@@ -71,7 +71,7 @@ The architecture plan was reviewed against the statement of work before design w
      - Calibration input registers beside the clock entry arrived about 0.35 ns before the mean, outside sign-off's 300 ps.
      - moderate
      - Every core port register is balanced to within 0.15 ns of the mean at the slow corner.
-     - ``scripts/clock_report.py`` after the tree (port registers -0.092 to +0.114 ns of the mean) and the clocks check of sign-off on the routed block (worst port register 0.158 ns from the port registers' mean at the slow corner, within sign-off's 0.5 ns but 8 ps over the plan's window under that measure), both passed (runs/06-clean-signoff.rst). The project's script was not run on the routed block.
+     - ``scripts/clock_report.py`` after the tree, which passed with the port registers -0.092 to +0.114 ns from the mean (runs/06-clean-signoff.rst). On the routed block, sign-off's clocks check puts the worst port register 0.158 ns after the mean at the slow corner, within sign-off's 0.5 ns but 8 ps outside the plan's 0.15 ns, so the row's own bound is missed after routing. The two latest registers are the calibration inputs ``error_q[2]`` and ``error_q[4]``, whose leaf buffer already receives the clock about 0.05 ns after the other leaves of the ungated core tree, and no other ungated core leaf lies within 200 um of them to take them over. The project's script was not run on the routed block, because it estimates wires from placement.
    * - R13
      - Horizontal Metal5 stripes over the cell rows covered Metal1 rails of the other net and dropped their via stacks.
      - moderate

@@ -123,6 +123,8 @@ Not checked
 - Errors accepted within L + 12 cycles before a stop. The model rejects them, so the bench sends none there.
 - The DC current limit of TopMetal1. The IR analysis feeds the grid along its whole TopMetal1 pins, so no current flows along the stripes in its solution, and the check reads zero there.
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.
+- The plan's 0.15 ns window for the port registers after routing. ``scripts/clock_report.py`` checks it after the tree only, and on the routed block sign-off measures 0.158 ns, outside the window (see the design review, row R12).
+- Equivalence of the whole netlist to the RTL. The sign-off's rtl check leaves 3 of 14,025 compare points, the top partial product bit of three multipliers, to 20,000 random cycles.
 - Hold timing of the shift paths in simulation. The scan shift simulation is two-state with zero delay, so it checks connectivity and shift order only.
 
 Gate-level simulation of the synthesized and final netlists passes every run from three random starts and from all ones, after a testbench fault was fixed that only random starts exposed (runs/04-first-signoff.rst). ``scripts/run_scan_shift.sh`` shifts a distinct pattern through all eight chains of the placed netlist, with the lengths traced from the database (531 and 530 flops), and fails with ``--scan-enable-low`` or a wrong ``--expect``. ``scripts/run_reset_x.sh`` runs Icarus from unknown resets and finds every output known after reset, and fails with ``+no_core_reset``.
