@@ -136,6 +136,16 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 64.5%
+   * - fresh make signoff (runs/09-fresh-signoff.rst)
+     - b6289ec
+     - GDS after the ECO, sign-off PASS, own scripts passed
+     - +0.131
+     - 0.0
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 64.5%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 

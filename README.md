@@ -4,7 +4,7 @@
 
 ![Routed design at four taps after the ECO stage, from make picture](runs/routed.png)
 
-The block is signed off. `make signoff` rebuilt it from a clean clone to GDS, through the ECO stage, and the `signoff` command then gave SIGNOFF PASS on that build once the pending rows of the first run were removed (runs/06-clean-signoff.rst). The project's own scripts ran in the same `make signoff` and passed, except the broadcast fanout check, which looked for the broadcast registers under their old names and passed on the same database once that was fixed. Two rows stay in `signoff/pending`, both about the cell count against the plan, and neither is a check of the command.
+The block is signed off. `make signoff` rebuilt it from a fresh clone of commit b6289ec to GDS, through the ECO stage, in 150 minutes, the `signoff` command gave SIGNOFF PASS, and every one of the project's own scripts passed in the same run (runs/09-fresh-signoff.rst). The sign-off at the current configuration, which adds six planted design-review faults, also passed on that build. Two rows stay in `signoff/pending`, both about the cell count against the plan, and neither is a check of the command. One bound of the plan is missed after routing: the worst port register lies 0.158 ns from the mean clock arrival, within the sign-off's 0.5 ns but 8 ps outside the plan's 0.15 ns (design review, row R12).
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL is frozen at commit 11fc988. The outline is fixed with it at 1494.24 x 1
 
 ## Targets and results
 
-Figures without another run named are from the clean-clone build of runs/06-clean-signoff.rst.
+Figures without another run named are from the fresh build of runs/09-fresh-signoff.rst, which equal those of the clean-clone build of runs/06-clean-signoff.rst.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -25,7 +25,7 @@ Figures without another run named are from the clean-clone build of runs/06-clea
 | Hold at every corner | met | +0.005 ns at fast (func and shift), +0.148 ns at slow |
 | Insertion delay, core domain | at most 2.7 ns | 2.591 ns at slow (`scripts/clock_report.py`, after the tree) |
 | Skew, core domain | at most 0.6 ns | 0.449 ns at slow (`scripts/clock_report.py`) |
-| Port registers from the mean arrival | 0.15 ns (plan) | -0.092 to +0.114 ns after the tree; 0.158 ns routed (sign-off, limit 0.5 ns) |
+| Port registers from the mean arrival | 0.15 ns (plan) | -0.092 to +0.114 ns after the tree; 0.158 ns routed (sign-off, limit 0.5 ns), outside the plan's window |
 | Broadcast fanout | at most 24 loads | at most 8 on 148 registers (`scripts/broadcast_fanout.py`) |
 | Static IR drop | at most 3% per rail | 0.095% on VDD, 0.091% on VSS, fed over the TopMetal1 pins |
 | Grid current density | technology LEF's DC limits | worst 28% of the limit, on Metal1 (`scripts/current_density.py`) |
@@ -35,7 +35,7 @@ Figures without another run named are from the clean-clone build of runs/06-clea
 | Outline | 1.3:1, 54% starting utilization | 1494.24 x 1156.68 um die, 64.5% after routing |
 | Power | | 56.2 mW on the workload at typical |
 
-Coverage of the RTL by the bench is 99.3% of lines and 98.7% of branches, and the bench catches 29 of 30 drawn mutants (the survivor is shown equivalent in `doc/verification.rst`) and 20 of 20 in control logic.
+Coverage of the RTL by the bench is 99.3% of lines and 98.7% of branches, and the bench catches 29 of 30 drawn mutants (the survivor is shown equivalent in `doc/verification.rst`) and 20 of 20 in control logic. Six faults of the design review, planted back into the RTL by the sign-off's faults check, each make their testbench run fail.
 
 The per-stage worst slack (`make stage-slack`) of the same build:
 
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make latency` | both latency bounds from a simulation that probes the registers |
 | `make cts`, `make route`, `make final` | the flow on to GDS |
 | `make eco` | the closing ECO on the final database against the sign-off extraction, in the variant `base_eco` |
-| `make signoff` | rebuilds to GDS and through the ECO, runs `signoff` in full and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | rebuilds to GDS and through the ECO, runs `signoff` in full and the project's own scripts (150 minutes on a fresh clone of b6289ec; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make picture` | writes `runs/routed.png` from the ECO database |
 | `make broadcast-fanout`, `make current-density`, `make stage-slack` | the own checks of `make signoff`, one at a time |
