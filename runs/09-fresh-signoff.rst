@@ -1,7 +1,7 @@
 Fresh make signoff at b6289ec
 =============================
 
-``make signoff`` ran in a fresh clone of commit b6289ec with an empty build folder, at 8 threads, unchanged from start to end, and took 150 minutes. This is the run that the statement of work asks for: one make from a clean checkout through synthesis, the flow, the ECO stage and the full sign-off, with the project's own scripts after it.
+``make signoff`` ran in a fresh clone of commit b6289ec with an empty build folder, at 8 threads, unchanged from start to end, and took 150 minutes. It rebuilt every stage from the clean checkout, through synthesis, the flow, the ECO stage and the full sign-off, with the project's own scripts after it.
 
 The final database before the ECO is bit for bit the one of runs/06-clean-signoff.rst (the same SHA-1, ``7b5a4c17``, for ``6_final.odb``), so the flow repeats exactly at a fixed thread count. The ECO made the same edits (15 SRAM inputs buffered, 436 cells new, resized or moved, 1,461 nets rerouted) and its routing ended with no violations.
 
