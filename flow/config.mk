@@ -96,6 +96,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # closure on the routed database
 export ECO_SETUP_MARGIN = 0.05
+# The plan holds every core port register within 0.15 ns of the mean clock arrival at the slow corner.
+# Routing moved some by up to 0.05 ns after the tree's step, so the ECO stage moves those over 0.13 ns.
+export PORT_CLOCK_LATE = 0.13
 # The SRAM Liberty limits input slew to 0.595 ns at the slow corner.
 export SRAM_INPUT_SLEW = 0.5
 export SRAM_INPUT_BUFFER = sg13g2_buf_4

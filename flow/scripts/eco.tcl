@@ -26,6 +26,13 @@ proc report_state {label} {
 }
 report_state "routed"
 
+# late port registers
+# Routing left some core port registers later after the mean than the tree's step could foresee.
+# Each one over PORT_CLOCK_LATE at the slow corner moves one buffer up the tree (port_clock.tcl).
+source [file join [file dirname [info script]] port_clock.tcl]
+set lifted_nets [lift_late_port_registers $::env(PORT_CLOCK_LATE) $::env(PORT_CLOCK_WINDOW) \
+  [lindex $::env(CORNERS) 0]]
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -80,6 +87,9 @@ foreach inst [$block getInsts] {
 }
 
 set nets {}
+foreach name $lifted_nets {
+  dict set nets $name [$block findNet $name]
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
