@@ -1,9 +1,11 @@
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] route_layers.tcl]
 
 # sram antenna diodes
-# The SRAM LEFs carry no antenna values, so check_antennas cannot see wires that end on an SRAM input
-# or start at an SRAM output. A diode goes beside each SRAM input pin and beside each gate input that
-# an SRAM output drives.
+# A diode goes beside each SRAM input pin and beside each gate input that an SRAM output drives.
+# They were planned on the belief that the SRAM LEFs carry no antenna values; the kit's LEFs do give
+# a gate area for each input pin and a diffusion area for each output pin, so check_antennas judges
+# these nets without the diodes, and the diodes are margin. They load the SRAM address and data nets,
+# which is why the ECO stage buffers some SRAM inputs for slew.
 set ::diode_count 0
 
 proc add_diode {net x y} {
