@@ -3,6 +3,24 @@ load_design 6_eco_input.odb 6_eco_input.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# parasitics of the sign-off extraction, by corner
+proc read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
+  }
+}
+
+# late port registers
+# Routing left some core port registers later after the mean than the tree's step could foresee.
+# Each one over PORT_CLOCK_LATE at the slow corner, judged on the sign-off extraction, moves one
+# buffer up the tree (port_clock.tcl). This comes before any estimate, since netlist edits made
+# once the estimator runs leave its state inconsistent, and the repairs then refuse to start
+# (EST-0104). The changed nets are rerouted with those of the repairs.
+read_extraction
+source [file join [file dirname [info script]] port_clock.tcl]
+set lifted_nets [lift_late_port_registers $::env(PORT_CLOCK_LATE) $::env(PORT_CLOCK_WINDOW) \
+  [lindex $::env(CORNERS) 0]]
+
 # The routed database has no global routes, so the incremental global router starts from the
 # detailed wires and reroutes only what the repairs disturb. Nets that the repairs change lose their
 # extracted parasitics and fall back to global-route estimates.
@@ -12,10 +30,9 @@ source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-# parasitics of the sign-off extraction, by corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
-}
+# The extraction again, over the estimates. The net that took the moved registers keeps its old
+# extraction, without their clock pins, until it is rerouted.
+read_extraction
 
 proc report_state {label} {
   puts "$label"
@@ -24,14 +41,7 @@ proc report_state {label} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-report_state "routed"
-
-# late port registers
-# Routing left some core port registers later after the mean than the tree's step could foresee.
-# Each one over PORT_CLOCK_LATE at the slow corner moves one buffer up the tree (port_clock.tcl).
-source [file join [file dirname [info script]] port_clock.tcl]
-set lifted_nets [lift_late_port_registers $::env(PORT_CLOCK_LATE) $::env(PORT_CLOCK_WINDOW) \
-  [lindex $::env(CORNERS) 0]]
+report_state "routed, late port registers moved"
 
 set before {}
 foreach inst [$block getInsts] {
