@@ -19,7 +19,7 @@ CLOCKED = $(RESULTS)/4_1_cts.odb
 FINAL = $(RESULTS)/6_final.odb
 
 .PHONY: synth floorplan place cts route final outline ci-flow check-floorplan check-floorplan-bad clean-flow
-.PHONY: clock-report clock-report-bad signoff views eco
+.PHONY: clock-report clock-report-bad clock-report-routed clock-report-routed-bad signoff views eco
 
 synth:
 	$(ORFS) synth
@@ -62,6 +62,18 @@ check-floorplan-bad:
 
 clock-report:
 	python3 scripts/clock_report.py --odb $(CLOCKED)
+
+# The same limits on the routed database, with the sign-off extraction of the slow corner.
+SLOW_SPEF = parasitics/slow_1p08V_125C.spef
+clock-report-routed:
+	python3 scripts/clock_report.py --odb $(SIGNED) --spef $(SIGNOFF_OUT)/$(SLOW_SPEF)
+
+# The routed database before the ECO stage, with its own extraction, has calibration input registers
+# over the port window, which the ECO stage then moves.
+clock-report-routed-bad:
+	python3 scripts/clock_report.py --odb $(FINAL) --spef build/signoff/eco-input/$(SLOW_SPEF) \
+		> $(WORK_HOME)/clock_report_routed_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: cal register" $(WORK_HOME)/clock_report_routed_bad.log
 
 # The placed database has no tree yet, so every limit of the report must fail on it.
 clock-report-bad:
@@ -140,6 +152,8 @@ signoff: eco
 	scripts/run_reset_x.sh || status=1; \
 	scripts/run_scan_shift.sh $(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report-routed || status=1; \
+	$(MAKE) --no-print-directory clock-report-routed-bad || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory broadcast-fanout FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory current-density FINAL=$(SIGNED) || status=1; \

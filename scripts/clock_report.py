@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -32,8 +33,7 @@ read_db {odb}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
-source {platform}/setRC.tcl
-estimate_parasitics -placement
+{parasitics}
 
 proc arrival {{pin}} {{
   set early [get_property $pin arrival_min_rise]
@@ -77,14 +77,20 @@ puts "measure done"
 """
 
 
-def run_openroad(args):
+def run_openroad(args, divider="/"):
     stdcell, sram_suffix = CORNERS[args.corner]
     sram_libs = "\n".join(
         f"read_liberty -corner {args.corner} {os.path.join(SRAM_LIB, f'{name}_{sram_suffix}')}" for name in SRAMS)
+    if args.spef:
+        parasitics = (f"sta::set_path_divider {{{divider}}}\n"
+                      f"read_spef {os.path.abspath(args.spef)}\n"
+                      f"sta::set_path_divider /")
+    else:
+        parasitics = f"source {PLATFORM}/setRC.tcl\nestimate_parasitics -placement"
     groups = " ".join(f"{name} {direction} {{{patterns}}}" for name, (direction, patterns) in PORT_GROUPS.items())
     script = MEASURE.format(corner=args.corner, stdcell_lib=os.path.join(PLATFORM, "lib", stdcell),
                             sram_libs=sram_libs, odb=os.path.abspath(args.odb),
-                            sdc=os.path.abspath(args.sdc), platform=PLATFORM, groups=groups)
+                            sdc=os.path.abspath(args.sdc), parasitics=parasitics, groups=groups)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False, dir=os.environ.get("TMPDIR", "/tmp")) as handle:
         handle.write(script)
         path = handle.name
@@ -97,6 +103,30 @@ def run_openroad(args):
         sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
         raise SystemExit(f"openroad stopped (exit {result.returncode}) before the arrivals were measured")
     return result.stdout
+
+
+# A net or pin of the extraction that the database lacks leaves its wires out of the delays.
+UNMATCHED = re.compile(r"STA-(1648|1650)")
+
+
+def measure(args):
+    """Runs the measurement. An extraction is read with its own hierarchy divider first: the flat
+    database after the ECO stage takes it, while a database that keeps the synthesis hierarchy needs
+    the default one. Any name of the extraction that neither finds fails the report."""
+    if not args.spef:
+        return run_openroad(args)
+    with open(args.spef) as spef:
+        divider = next((line.split()[1] for line in spef if line.startswith("*DIVIDER")), None)
+    if divider is None:
+        raise SystemExit(f"{args.spef} has no *DIVIDER line")
+    counts = {}
+    for choice in dict.fromkeys((divider, "/")):
+        output = run_openroad(args, choice)
+        counts[choice] = sum(1 for line in output.splitlines() if UNMATCHED.search(line))
+        if counts[choice] == 0:
+            return output
+    raise SystemExit("the extraction does not match the database: "
+                     + ", ".join(f"{count} names not found with divider {choice}" for choice, count in counts.items()))
 
 
 def parse(output):
@@ -126,17 +156,19 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "flow/constraints/func.sdc"))
     parser.add_argument("--corner", choices=sorted(CORNERS), default="slow")
+    parser.add_argument("--spef", help="extracted parasitics of the corner, for a routed database "
+                        "(without it, wires are estimated from placement)")
     parser.add_argument("--insertion", type=float, default=2.7, help="largest insertion delay in ns")
     parser.add_argument("--skew", type=float, default=0.6, help="largest spread of register arrivals in ns")
     parser.add_argument("--port-window", type=float, default=0.15,
                         help="largest distance of a port register from the mean arrival in ns")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    for path in (args.odb, args.sdc):
+    for path in (args.odb, args.sdc) + ((args.spef,) if args.spef else ()):
         if not os.path.isfile(path):
             raise SystemExit(f"{path} does not exist")
 
-    registers, macros, ports = parse(run_openroad(args))
+    registers, macros, ports = parse(measure(args))
 
     # Each sink's arrival is taken midway between its early and late latency, as for the port budgets.
     middle = {name: (early + late) / 2 for name, (early, late) in registers.items()}
@@ -145,7 +177,8 @@ def main():
     skew = max(middle.values()) - min(middle.values())
 
     failures = []
-    print(f"core_clk at the {args.corner} corner: {len(registers)} registers, {len(macros)} SRAMs")
+    source = "extracted parasitics" if args.spef else "placement estimates"
+    print(f"core_clk at the {args.corner} corner, {source}: {len(registers)} registers, {len(macros)} SRAMs")
     print(f"{'figure':<34}{'value ns':>10}{'limit ns':>10}")
     print(f"{'insertion delay (latest)':<34}{insertion:>10.3f}{args.insertion:>10.3f}")
     print(f"{'skew of registers':<34}{skew:>10.3f}{args.skew:>10.3f}")
