@@ -70,18 +70,18 @@ The architecture plan was reviewed against the statement of work before design w
    * - R12
      - Calibration input registers beside the clock entry arrived about 0.35 ns before the mean, outside sign-off's 300 ps.
      - moderate
-     - Every core port register is balanced to within 0.15 ns of the mean at the slow corner.
-     - ``scripts/clock_report.py`` after the tree, which passed with the port registers -0.092 to +0.114 ns from the mean (runs/06-clean-signoff.rst). On the routed block, sign-off's clocks check puts the worst port register 0.158 ns after the mean at the slow corner, within sign-off's 0.5 ns but 8 ps outside the plan's 0.15 ns, so the row's own bound is missed after routing. The two latest registers are the calibration inputs ``error_q[2]`` and ``error_q[4]``, whose leaf buffer already receives the clock about 0.05 ns after the other leaves of the ungated core tree, and no other ungated core leaf lies within 200 um of them to take them over. The project's script was not run on the routed block, because it estimates wires from placement.
+     - Every core port register is balanced to within 0.15 ns of the mean at the slow corner. After the tree, early port registers get a pad in front of their clock pins. On the routed database, the ECO stage moves each port register that lies over 0.13 ns after the mean, by the sign-off extraction, one buffer up the tree.
+     - ``scripts/clock_report.py``, after the tree with placement estimates (``make clock-report``) and on the routed database after the ECO stage with the sign-off extraction (``make clock-report-routed``). After the tree the port registers lay -0.092 to +0.114 ns from the mean, but routing put the calibration inputs ``error_q[2]`` and ``error_q[4]`` 0.161 ns after it, since their leaf buffer took the clock about 0.05 ns after the other leaves of the ungated core tree. The ECO stage moved the two registers onto the net that fed that leaf buffer and removed the buffer, which then drove only a dummy load. On the routed block after the ECO, the port registers lie -0.096 to +0.125 ns from the mean, and sign-off's clocks check gives 0.125 ns (runs/10-port-register-eco.rst, runs/11-fresh-signoff.rst). The routed database before the ECO is the routed check's bad input (``make clock-report-routed-bad``).
    * - R13
      - Horizontal Metal5 stripes over the cell rows covered Metal1 rails of the other net and dropped their via stacks.
      - moderate
      - Metal5 stripes only in macro grids over the SRAMs. The core rails join TopMetal1 directly.
-     - CI's unconnected-supply check after placement, and the grid (no pin or shape cut off on either net) and ir checks of sign-off, which passed (runs/06-clean-signoff.rst)
+     - CI's unconnected-supply check after placement, and the grid (no pin or shape cut off on either net) and ir checks of sign-off, which passed (runs/06-clean-signoff.rst, runs/11-fresh-signoff.rst)
    * - R14
      - SRAM address and data inputs need 0.85 to 1.04 ns of hold at the slow corner, which one channel register does not give.
      - minor
      - One delay cell per SRAM address and data input is planned in the channels.
-     - hold of the sign-off run at every corner, which passed with the flow's and the ECO's hold buffers in place of planned delay cells (+0.005 ns at fast, +0.148 ns at slow, runs/06-clean-signoff.rst)
+     - hold of the sign-off run at every corner, which passed with the flow's and the ECO's hold buffers in place of planned delay cells (+0.009 ns at fast, +0.150 ns at slow, runs/11-fresh-signoff.rst)
    * - S1
      - In PM mode the first difference of two saturated low-band samples can need 25 bits. Saturating it loses the excess for good, so the loop's phase slips every period of a PM square wave.
      - serious

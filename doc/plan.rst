@@ -465,7 +465,7 @@ The outline is a rectangle 1.3 times as wide as it is tall, sized for 54% utiliz
 
 The clock enters at the lower-left corner. The tree must reach the crossover and equalizer, about two thirds of the flops, within 2.7 ns of insertion delay and 0.6 ns of skew, and every core port register must arrive within 0.15 ns of the mean at the slow corner.
 
-The tree is the stock builder's, with leaf clusters of at most 8 and buffers every 200 um from the root, followed by three steps of the project's own. Any clock net left with more than 8 loads is split behind copies of its driver, the port registers that arrive early get a buffer or delay cell in front of their clock pins until they lie within 0.1 ns of the mean, and timing is repaired against the port budgets counted from the built tree. A trunk from the entry to region taps was built as well and gave less insertion delay but more skew, with the DDS port registers late (runs/07-clock-trunk.rst), so it is kept only as an option.
+The tree is the stock builder's, with leaf clusters of at most 8 and buffers every 200 um from the root, followed by three steps of the project's own. Any clock net left with more than 8 loads is split behind copies of its driver, the port registers that arrive early get a buffer or delay cell in front of their clock pins until they lie within 0.1 ns of the mean, and timing is repaired against the port budgets counted from the built tree. Routing can move a port register after the mean by some 0.05 ns more, so the ECO stage on the routed database moves any port register over 0.13 ns after the mean, by the sign-off extraction, one buffer up the tree. A trunk from the entry to region taps was built as well and gave less insertion delay but more skew, with the DDS port registers late (runs/07-clock-trunk.rst), so it is kept only as an option.
 
 The complement registers load only the delay line's pair registers in the channel between the delay SRAMs, while their inputs come from the crossover above the pair. They are held at the channel's open end through global placement, one to a row, because placed inside the channel their inputs would have to be routed round the upper SRAM.
 

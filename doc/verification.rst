@@ -106,6 +106,9 @@ Own checks
    * - ``scripts/clock_report.py``
      - insertion delay and skew of ``core_clk`` at the slow corner after the tree, and every core port register within 0.15 ns of the mean arrival
      - the placed database, which has no tree (``make clock-report-bad``)
+   * - ``scripts/clock_report.py --spef``
+     - the same limits on the routed database after the ECO stage, with the sign-off extraction of the slow corner. An extraction name that the database does not have fails the report
+     - the routed database before the ECO stage, with its own extraction, where two calibration input registers lie 0.161 ns after the mean (``make clock-report-routed-bad``)
    * - ``scripts/broadcast_fanout.py``
      - every copy of the crossover and equalizer sample broadcasts and of the error sign drives at most 24 loads, with the listing of all copies
      - a netlist in which one broadcast register drives 30 gates (``make broadcast-fanout-bad``)
@@ -123,8 +126,9 @@ Not checked
 - Errors accepted within L + 12 cycles before a stop. The model rejects them, so the bench sends none there.
 - The DC current limit of TopMetal1. The IR analysis feeds the grid along its whole TopMetal1 pins, so no current flows along the stripes in its solution, and the check reads zero there.
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.
-- The plan's 0.15 ns window for the port registers after routing. ``scripts/clock_report.py`` checks it after the tree only, and on the routed block sign-off measures 0.158 ns, outside the window (see the design review, row R12).
 - Equivalence of the whole netlist to the RTL. The sign-off's rtl check leaves 3 of 14,025 compare points, the top partial product bit of three multipliers, to 20,000 random cycles.
 - Hold timing of the shift paths in simulation. The scan shift simulation is two-state with zero delay, so it checks connectivity and shift order only.
+
+One probe beyond the sign-off was run by hand and is not part of any target: the kit's antenna deck, changed so that a net's small diodes give it no credit and only a diode over 0.16 um2 protects it, found nothing in any category in the GDS after the ECO stage of the build of runs/10-port-register-eco.rst (16 minutes in KLayout). The sign-off's antenna check and the router's own passed as well.
 
 Gate-level simulation of the synthesized and final netlists passes every run from three random starts and from all ones, after a testbench fault was fixed that only random starts exposed (runs/04-first-signoff.rst). ``scripts/run_scan_shift.sh`` shifts a distinct pattern through all eight chains of the placed netlist, with the lengths traced from the database (531 and 530 flops), and fails with ``--scan-enable-low`` or a wrong ``--expect``. ``scripts/run_reset_x.sh`` runs Icarus from unknown resets and finds every output known after reset, and fails with ``+no_core_reset``.

@@ -146,6 +146,26 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 64.5%
+   * - late port registers moved in the ECO stage (runs/10-port-register-eco.rst)
+     - ad4fe54 on the build of b6289ec
+     - GDS after the ECO, sign-off PASS, routed clock report passed
+     - +0.131
+     - 0.0
+     - +0.009 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 64.5%
+   * - fresh make signoff (runs/11-fresh-signoff.rst)
+     - ad4fe54
+     - GDS after the ECO, sign-off PASS, own scripts passed
+     - +0.131
+     - 0.0
+     - +0.009 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 64.5%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 
