@@ -77,6 +77,6 @@ Hand-off views
    * - ``6_final.sdc``
      - constraints of the functional mode as the flow used them
 
-Each timing model is written in a session with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. In the views of the clean-clone build (runs/06-clean-signoff.rst), the clock-to-output of ``dds_valid`` at the smallest load is 2.42 ns slow, 1.55 ns typical and 1.07 ns fast.
+Each timing model is written in a session with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. In the views that ``make views`` wrote from the build of runs/11-fresh-signoff.rst, as in those of runs/06-clean-signoff.rst, the clock-to-output of ``dds_valid`` at the smallest load is 2.42 ns slow, 1.55 ns typical and 1.07 ns fast.
 
 The constraints of both modes as written are ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc``. The timing models count the port budgets from the macro's pins, with the clock latency inside the macro included, so a chip-level tree should balance to the macro's ``core_clk`` pin and not to its registers. The SPEF is the flow's extraction with the platform's rules, while sign-off extracts again with the kit's own rules. On the final database before the ECO, the flow's extraction gave a worst setup slack of -0.262 ns where sign-off gave -0.479 ns.

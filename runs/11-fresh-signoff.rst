@@ -107,4 +107,4 @@ Per-stage worst slack from the same run (``scripts/stage_slack.py``; the flow's 
      - 0
      - +0.009
 
-Not run in the target: the extra DRC decks and the density rules (the block carries no metal fill). The hand-off views were written afterwards from this build by ``make views``.
+Not run in the target: the extra DRC decks and the density rules (the block carries no metal fill). Afterwards ``make views`` wrote the hand-off views from this build, each timing model in a session of its own (``dds_valid`` clock-to-output at the smallest load 2.42, 1.55 and 1.07 ns at slow, typical and fast), and ``make picture`` wrote ``runs/routed.png``; both together took 6 minutes.
