@@ -436,6 +436,45 @@ The AHB-Lite port has a 13-bit byte address. The lower 4 KB holds four 1 KB wind
 
 Signed fields read back sign-extended to 32 bits, and unused bits read as 0. TAPk for k >= EQUALIZER_TAPS does not exist.
 
+Size
+----
+
+The statement of work estimated about 31,000 cells with six equalizer taps. Synthesis of the frozen RTL gives 42,077 logic cells at four taps, the fewest accepted, without buffers, ties and fill (``flow/scripts/count_cells.py`` on the synthesized netlist of runs/11-fresh-signoff.rst). The design carries no padding and no function was cut, so 42,077 cells at four taps is the planned size. Six taps would give 49,698 (runs/01-trial-synthesis.rst).
+
+Eleven two-stage 18 by 18 multipliers set the size. The kit has no full-adder cell, so each costs about 2,700 cells with its pipeline registers (2,685 in the synthesis statistics), where the estimate allowed about 2,000. The interpolation multiplier of the NCO is narrower (1,972).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - At 4 taps
+     - Cause of the difference
+   * - Modulation source and deviation (``nco_source``, ``deviation``)
+     - 6,500
+     - 8,311
+     - Three multipliers (interpolation, offset and AM scale) take about 7,300 of the cells.
+   * - Crossover (``crossover``)
+     - 9,000
+     - 13,840
+     - The eight symmetric taps share four 18 by 18 multipliers after the pre-adders, about 10,700 cells. The guard bits of the low band and complement widen the pre-adders, the sum and the saturation.
+   * - Equalizer and tap update (``equalizer``, ``lms_update``)
+     - 12,000 (6 taps)
+     - 16,616
+     - Four multipliers take about 10,700 cells, and the 39-bit transposed chain adds a 39-bit adder and register per tap. The stimulus line of 34 stages of 18 bits puts 612 flops into the tap update, which the estimate left out.
+   * - Delay line, capture and output (``delay_line``, ``capture``, ``output_stage``)
+     - 1,000
+     - 1,829
+     - 464 flops, mostly the pair registers that pack two samples into each delay word, the read registers at the SRAM pins and the port registers.
+   * - Registers and sequencing (``ahb_bridge``, ``register_file``, ``sequencer``, top level)
+     - 2,500
+     - 1,481
+     - Each register group is loaded through a clock gate rather than a hold multiplexer, and the register file holds 194 flops.
+   * - Total
+     - 31,000
+     - 42,077
+     -
+
 Floorplan
 ---------
 

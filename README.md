@@ -31,7 +31,7 @@ Figures without another run named are from the fresh build of runs/11-fresh-sign
 | Grid current density | technology LEF's DC limits | worst 28% of the limit, on Metal1 (`scripts/current_density.py`) |
 | DRC, LVS, antennas, routing | clean | clean (DRC main deck; the extra decks are left out above 10,000 cells, and the density rules are not run, since the block carries no metal fill) |
 | Scan | 8 chains | 8 chains of 534 flops shift in simulation (`scripts/run_scan_shift.sh`) |
-| Cells | about 31,000 | 42,077 logic cells at 4 taps (open in `signoff/pending`) |
+| Cells | about 31,000 estimated at 6 taps; 42,077 planned at 4 taps (specification, section Size) | 42,077 logic cells at 4 taps |
 | Outline | 1.3:1, 54% starting utilization | 1494.24 x 1156.68 um die, 64.5% after routing |
 | Power | | 56.2 mW on the workload at typical |
 
