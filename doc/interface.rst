@@ -145,33 +145,69 @@ A read of CAPTURE_CONTROL returns 0, and a write with both START and ABORT set a
 Requests that meet on one resource
 ----------------------------------
 
-Only one AHB transfer is in flight at a time, so two register accesses never overlap. The cases where a transfer meets the running engine are:
+Only one AHB transfer is in flight at a time, so two register accesses never overlap. A transfer can still meet the running engine, an update, a capture run or a reset. Where the outcome below depends on the handshake, the order is free and the table says so.
 
-.. list-table::
+.. list-table:: Tables and data path
    :header-rows: 1
 
    * - Case
      - Outcome
    * - Access to the active table
      - ERROR, no effect. The NCO alone reads the active table.
+   * - Access to the inactive table while running
+     - Performed. The NCO reads of the active table are not disturbed.
    * - Table swap (write of CONTROL.TABLE_SELECT) while running
-     - The NCO reads the new table from the first sample issued after the core performs the write. Which sample that is depends on the handshake and is free. Samples already read come from the old table. The old table is open to the AHB port from the next transfer on.
-   * - Access to a capture SRAM while capturing
-     - ERROR, no effect, until the capture run ends.
-   * - CAPTURE_CONTROL.START while capturing
-     - The run restarts at word 0 with CAPTURE_COUNT = 0.
-   * - Write to a TAPk register while calibrating or with an update in flight
-     - ERROR, no effect. Reads are allowed at any time and return the accumulator as it was in the core cycle of the access, so the order against updates is free.
+     - The NCO reads the new table from the first sample issued after the core performs the write. Which sample that is depends on the handshake and is free. Samples already read come from the old table. The old table is open to the AHB port from the next transfer on, and the new one is refused from the next transfer on.
    * - Write to DELAY while running
      - ERROR, no effect. While stopped, the new delay applies to the next sample that enters the delay line, and the delay line output is zero for the D samples that follow.
    * - Write to PHASE while running
      - ERROR. While stopped, the next sample issued uses the new phase. A read returns the phase of the next sample to be issued, which changes every cycle while the engine runs.
+   * - Write to PHASE, DELAY or any other register in the transfer right behind the one that clears CONTROL.RUN
+     - Performed as a write while stopped. The front end empties within 9 core cycles of the RUN clear, and at the 50 MHz fabric clock the next transfer reaches the core later than that.
    * - Write to FREQUENCY, DEVIATION, AM_DEPTH, AM_CARRIER, XOVER_COEFF, OUTPUT_SHIFT, CAL_LATENCY, CAL_STEP or CONTROL.PM_MODE while running
      - Accepted. The new value applies from a sample whose index depends on the handshake and is free. The value never applies to part of a sample.
-   * - CONTROL.CAL_ENABLE cleared with errors in flight
-     - Every error accepted before the write completes its update. Errors arriving after the write are ignored.
    * - CONTROL.RUN cleared
      - No new sample is issued. Samples in the front end finish within 9 cycles, and the back end keeps its state until the next start.
+
+.. list-table:: Calibration and capture
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to a TAPk register while CONTROL.CAL_ENABLE is 1 or STATUS.UPDATE_PENDING is 1
+     - ERROR. The write has no effect, and the accumulator goes on with the updates of the accepted errors as if the write had not been made.
+   * - Read of a TAPk register during calibration
+     - OKAY. It returns the accumulator as it was in the core cycle of the access, so the order against updates is free.
+   * - Write to a TAPk register in the transfer right behind the one that clears CONTROL.CAL_ENABLE
+     - Performed after the last update, so the tap holds the written value. Every update completes within 3 core cycles of the clearing write, and at the 50 MHz fabric clock the next transfer reaches the core later than that. From the pins, UPDATE_PENDING therefore refuses a TAPk write only while CAL_ENABLE is also 1.
+   * - CONTROL.CAL_ENABLE set while errors arrive
+     - Errors are accepted from a cycle after the core performs the write. Which beat's error is the first one taken is free.
+   * - CONTROL.CAL_ENABLE cleared with errors in flight
+     - Every error accepted before the write completes its update. Errors arriving after the write are ignored.
+   * - CONTROL.RUN cleared with errors in flight
+     - Every error accepted before the write completes its update. An error accepted within L + 12 cycles before the stop is applied against the samples held at the stop (specification, section Tap update). Errors arriving after the write are ignored, and which beat's error is the last one taken is free.
+   * - Access to a capture SRAM while capturing
+     - ERROR, no effect, until the capture run ends.
+   * - Access to a capture SRAM after the run ends
+     - Performed. The transfer after a STATUS read that shows CAPTURE_BUSY = 0 finds every entry of the run written, including the last.
+   * - Read of CAPTURE_COUNT while capturing
+     - Returns the count in the core cycle of the access, so the order against accepted errors is free. The count never decreases within a run.
+   * - CAPTURE_CONTROL.START while capturing
+     - The run restarts at word 0 with CAPTURE_COUNT = 0.
+   * - CAPTURE_CONTROL.START while no errors are accepted
+     - The run opens with CAPTURE_COUNT = 0 and stays open, with the capture SRAMs refused, until it has taken 256 errors or is aborted.
+   * - CAPTURE_CONTROL.ABORT with no run open
+     - No effect. CAPTURE_COUNT and both capture SRAMs keep their contents.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Core reset during a transfer
+     - ERROR, as the transfer rules above give. A write to an SRAM window that the core performed before the reset keeps its effect. Register writes are cleared with the rest of the core.
+   * - Fabric reset during a transfer
+     - A transfer cut short by the reset gets no response, never ERROR. Its write is either performed whole or not at all, depending on whether the core had taken it, and which of the two is free. The engine runs on.
 
 Resets and the first access after them
 --------------------------------------

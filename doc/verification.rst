@@ -27,13 +27,92 @@ Testbench runs
      - every register and reset value, all four SRAM windows, every ERROR rule, bursts, and a table swap and a coefficient write while running, each matched to one switching sample
    * - ``stop_start``
      - 63 stops on one continuous stream, and every row of the table of register writes while stopped
+   * - ``tap_pending``
+     - a write to every TAPk register while errors arrive every beat with CAL_ENABLE set, each between two STATUS reads that show UPDATE_PENDING, with the stream and the taps still bit-exact afterwards. Then 16 TAPk writes right behind the write that clears CAL_ENABLE under an error on every cycle, each read back with its written value
+   * - ``meetings``
+     - writes and reads of the inactive table while running, a capture run whose last word is read in the transfer after STATUS shows the end, CAPTURE_COUNT while capturing, ABORT with no run open, and the register sets of ``stop_start`` written right behind each stop
 
-All eight runs pass, in 21 s of the sign-off's 40 s budget. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name).
+All ten runs pass, in 6.0 s of simulation together against the sign-off's budget of 40 s. The bench check, with its Verilator build, took 41 s on a shared machine. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name).
+
+Requests that meet
+------------------
+
+The interface description (section Requests that meet on one resource) gives the outcome of each case in which a transfer meets the running engine, an update, a capture run or a reset. Each case is covered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - How
+   * - access to the active table
+     - ``registers``
+     - reads and writes of both tables refused, contents unchanged
+   * - access to the inactive table while running
+     - ``meetings``
+     - 32 writes and 32 reads, the stream bit-exact throughout
+   * - table swap while running
+     - ``registers``
+     - the switching sample matched, then the old table read and the new one refused in the next transfers
+   * - DELAY or PHASE written while running
+     - ``registers``
+     - refused, stream bit-exact, PHASE read while running
+   * - DELAY, PHASE and the other registers written while stopped
+     - ``stop_start``
+     - every row of register writes while stopped, after the front end has emptied
+   * - writes right behind the RUN clear
+     - ``meetings``
+     - the same register sets queued behind the stop, with the same expected streams
+   * - XOVER_COEFF written while running
+     - ``registers``
+     - the switching sample matched. FREQUENCY, DEVIATION, AM_DEPTH, AM_CARRIER, OUTPUT_SHIFT, CAL_LATENCY, CAL_STEP and PM_MODE written while running are not matched to a sample
+   * - RUN cleared
+     - ``stop_start``
+     - 63 stops, the continuous stream bit-exact
+   * - TAPk write with CAL_ENABLE or UPDATE_PENDING set
+     - ``registers``, ``tap_pending``
+     - refused while stopped with CAL_ENABLE set, and while running with an update in flight
+   * - TAPk read during calibration
+     - ``tap_pending``
+     - OKAY with an update in flight
+   * - TAPk write right behind the CAL_ENABLE clear
+     - ``tap_pending``
+     - OKAY, and the written value read back
+   * - CAL_ENABLE set or cleared with errors arriving
+     - ``calibration``
+     - taps after the clear and the first captured error after the set, each against the model's candidates
+   * - RUN cleared with errors in flight
+     - ``calibration``
+     - taps after a stop against the model's candidates, with no error in the last L + 12 cycles
+   * - capture SRAM access while capturing
+     - ``registers``, ``calibration``
+     - refused, contents unchanged
+   * - capture SRAM access after the run ends
+     - ``meetings``, ``calibration``
+     - the last word read in the transfer after STATUS, and whole windows after the run
+   * - CAPTURE_COUNT while capturing
+     - ``meetings``
+     - never decreases, 256 at the end
+   * - START while capturing
+     - ``calibration``
+     - CAPTURE_COUNT 0, then the restarted run matched
+   * - START while no errors are accepted
+     - ``registers``
+     - the run stays open with the SRAMs refused until ABORT
+   * - ABORT with no run open
+     - ``meetings``
+     - CAPTURE_COUNT and the last word unchanged
+   * - core reset during a transfer
+     - ``resets``
+     - 126 resets at 14 points of table writes, reads and swaps
+   * - fabric reset during a transfer
+     - ``resets``
+     - 126 resets at 14 points, no ERROR, the write whole or absent
 
 Coverage and mutants
 --------------------
 
-From ``signoff run --only coverage,mutants`` on the RTL with the shared delay, saturation, broadcast and read-port modules: 99.3% of lines (588 of 592) and 98.7% of branches (231 of 234) are covered, 29 of 30 drawn mutants are caught (one more was proved equivalent by the tool), and 20 of 20 in control logic. The lines not reached are two saturation arms (the low band's clamp in ``crossover.sv`` and one arm in ``deviation.sv``) that no legal input reaches, and the test-mode arm of the reset synchronizer.
+From ``signoff run --only coverage,mutants`` on the RTL with the shared delay, saturation, broadcast and read-port modules: 99.2% of lines (590 of 595) and 98.7% of branches (231 of 234) are covered, 29 of 30 drawn mutants are caught (one more was proved equivalent by the tool, and one was set aside by rule as touching only a RAM's idle pins), and 20 of 20 in control logic. The runs ``tap_pending`` and ``meetings`` left these figures as they were. The lines not reached are two saturation arms (the low band's clamp in ``crossover.sv`` and one arm in ``deviation.sv``) that no legal input reaches, and the test-mode arm of the reset synchronizer.
 
 The one survivor of that draw holds bit 10 of the complement's rounded value at 0 in the lower saturation compare of ``saturating_register``. It has no effect on any output, although the tool did not prove it. For a value v at or above -131072, the low 17 bits k of v are v + 131072, and the mutant compares v - 1024 against -131072 only when bit 10 of k is set, so k is at least 1024 and the compare stays false. Below -131072 the mutant makes v smaller still, and the compare stays true.
 
@@ -122,7 +201,7 @@ Own checks
 Not checked
 -----------
 
-- The ERROR response to a TAPk write while STATUS.UPDATE_PENDING is set. The update window is 3 core cycles, and an AHB access cannot be placed inside it from the pins.
+- The ERROR rule of STATUS.UPDATE_PENDING on its own. An update is in flight only while CAL_ENABLE is set or within 3 core cycles of the write that clears it, and the next transfer reaches the core later than that, so ``tap_pending`` meets an update only with CAL_ENABLE set. Without the UPDATE_PENDING term the rule would give the same responses at the pins.
 - Errors accepted within L + 12 cycles before a stop. The model rejects them, so the bench sends none there.
 - The DC current limit of TopMetal1. The IR analysis feeds the grid along its whole TopMetal1 pins, so no current flows along the stripes in its solution, and the check reads zero there.
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.

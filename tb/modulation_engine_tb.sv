@@ -419,6 +419,7 @@ module modulation_engine_tb;
   int cal_count = 0;
   int cal_latency = 0;
   bit cal_noise = 1'b0;
+  bit cal_flood = 1'b0;
   int due_beat [0:63];
   logic [15:0] driven_error [0:MAX_BEATS-1];
   bit driven [0:MAX_BEATS-1];
@@ -481,6 +482,8 @@ module modulation_engine_tb;
     end
     if (!cal_valid && cal_noise)
       cal_valid = 1'($urandom);
+    if (cal_flood)
+      cal_valid = 1'b1;
   endfunction
 
   // AHB master
@@ -1954,7 +1957,7 @@ module modulation_engine_tb;
              dds_compared, sdm_compared);
   endtask
 
-  task automatic stop_events();
+  task automatic stop_events(input bit early = 1'b0);
     int events;
     int first_length;
     int first_sdm;
@@ -1967,7 +1970,11 @@ module modulation_engine_tb;
     int shift;
     int expected_sdm_count;
     bit delay_written;
+    string when;
     logic [31:0] control;
+    when = "while stopped";
+    if (early)
+      when = "right behind the stop";
     prepare("stop_events");
     cal_noise = 1'b1;
     events = extra_words[0];
@@ -1983,8 +1990,17 @@ module modulation_engine_tb;
     previous_window = first_length;
     for (int e = 0; e < events; e++) begin
       offset = 3 + e * 14;
+      write_count = extra_words[offset + 1];
+      write_offset = extra_words[offset + 2];
       wait_beats(previous_stop + previous_window + 16);
-      ahb_write(CONTROL, control);
+
+      // early writes follow the stop back to back, while the front end may still be emptying
+      queue_clear();
+      queue_transfer(1'b1, CONTROL, control);
+      if (early)
+        for (int i = 0; i < write_count; i++)
+          queue_transfer(1'b1, aux_words[2 * (write_offset + i)][12:0], aux_words[2 * (write_offset + i) + 1]);
+      ahb_run_okay($sformatf("stop with register writes %s", when));
       wait_stopped(stopped_at);
       shift = stopped_at % 4;
       expected_sdm_count = stopped_at >= 9 ? (stopped_at - 9) / 4 + 1 : 0;
@@ -1992,11 +2008,10 @@ module modulation_engine_tb;
         fail($sformatf("%0d sigma-delta samples after %0d beats, expected %0d", sdm_samples, stopped_at,
                        expected_sdm_count));
       check_status(SOURCE_BUSY, 0, "while stopped");
-      write_count = extra_words[offset + 1];
-      write_offset = extra_words[offset + 2];
       delay_written = 1'b0;
       for (int i = 0; i < write_count; i++) begin
-        ahb_write(aux_words[2 * (write_offset + i)][12:0], aux_words[2 * (write_offset + i) + 1]);
+        if (!early)
+          ahb_write(aux_words[2 * (write_offset + i)][12:0], aux_words[2 * (write_offset + i) + 1]);
         if (aux_words[2 * (write_offset + i)][12:0] == DELAY)
           delay_written = 1'b1;
       end
@@ -2020,12 +2035,162 @@ module modulation_engine_tb;
       previous_window = extra_words[offset + 5];
     end
     wait_beats(previous_stop + previous_window + 16);
-    $display("stop_events: %0d register sets written while stopped, every beat after each score", events);
+    $display("stop_events: %0d register sets written %s, every beat after each score", events, when);
   endtask
 
   task automatic test_stop_start();
     stop_pattern();
     stop_events();
+  endtask
+
+  // TAP writes against updates in flight
+  task automatic test_tap_pending();
+    logic [31:0] control;
+    logic [31:0] value;
+    int tap;
+    prepare("workload");
+    control = params[P_CONTROL];
+    start_engine();
+    wait_beats(cal_first + 100);
+
+    // errors every beat keep an update in flight, so each write meets one
+    for (int k = 0; k < equalizer_taps; k++) begin
+      value = sign_extend(32'h0005A5A5 ^ 32'(k * 32'h1111), 20);
+      queue_clear();
+      queue_transfer(1'b0, STATUS, '0);
+      queue_transfer(1'b1, TAP + 13'(4 * k), value);
+      queue_transfer(1'b0, STATUS, '0);
+      queue_transfer(1'b0, TAP + 13'(4 * k), '0);
+      ahb_run();
+      if (result_response[0] != OKAY || !(result_data[0] & UPDATE_PENDING) || result_response[2] != OKAY ||
+          !(result_data[2] & UPDATE_PENDING))
+        fail($sformatf("STATUS around the TAP%0d write reads %08h and %08h, expected UPDATE_PENDING in both", k,
+                       result_data[0], result_data[2]));
+      if (result_response[1] != ERROR)
+        fail($sformatf("write of TAP%0d with an update in flight got %s, expected ERROR", k,
+                       response_text(result_response[1])));
+      if (result_response[3] != OKAY)
+        fail($sformatf("read of TAP%0d with an update in flight got %s, expected OKAY", k,
+                       response_text(result_response[3])));
+    end
+
+    // the refused writes must leave the taps and the stream on the model's course
+    run_checkpoints();
+    wait_compared();
+
+    // a TAP write right behind the write that clears CAL_ENABLE lands after the last update
+    cal_flood = 1'b1;
+    for (int i = 0; i < 4 * equalizer_taps; i++) begin
+      tap = i % equalizer_taps;
+      value = sign_extend($urandom, 20);
+      repeat (12 + i % 3) @(negedge core_clk);
+      queue_clear();
+      queue_transfer(1'b0, STATUS, '0);
+      queue_transfer(1'b1, CONTROL, control & ~CAL_ENABLE);
+      queue_transfer(1'b1, TAP + 13'(4 * tap), value);
+      queue_transfer(1'b0, STATUS, '0);
+      queue_transfer(1'b0, TAP + 13'(4 * tap), '0);
+      queue_transfer(1'b1, CONTROL, control);
+      ahb_run_okay($sformatf("TAP%0d write behind the CAL_ENABLE clear", tap));
+      if (!(result_data[0] & UPDATE_PENDING))
+        fail($sformatf("STATUS reads %08h before the CAL_ENABLE clear, expected UPDATE_PENDING", result_data[0]));
+      if (result_data[3] & UPDATE_PENDING)
+        fail($sformatf("STATUS reads %08h after the CAL_ENABLE clear and a TAP write", result_data[3]));
+      if (result_data[4] !== value)
+        fail($sformatf("TAP%0d reads %08h after it was written with %08h behind the CAL_ENABLE clear", tap,
+                       result_data[4], value));
+    end
+    cal_flood = 1'b0;
+    $display("tap_pending: %0d refused TAP writes with updates in flight, %0d writes behind a CAL_ENABLE clear",
+             equalizer_taps, 4 * equalizer_taps);
+  endtask
+
+  // requests that meet on one resource
+  task automatic test_meetings();
+    logic [12:0] inactive;
+    logic [12:0] address;
+    logic [31:0] last_word;
+    logic [31:0] count;
+    int polls;
+    int first_beat;
+    bit match;
+    prepare("workload");
+    inactive = (params[P_CONTROL] & TABLE_SELECT) ? TABLE0 : TABLE1;
+    start_engine();
+    wait_beats(200);
+
+    // inactive table while the NCO reads the active one
+    queue_clear();
+    for (int i = 0; i < 32; i++)
+      queue_transfer(1'b1, inactive + 13'(4 * ((37 * i + 11) % 256)), pattern(i, 9));
+    for (int i = 0; i < 32; i++)
+      queue_transfer(1'b0, inactive + 13'(4 * ((37 * i + 11) % 256)), '0);
+    ahb_run_okay("inactive table while running");
+    for (int i = 0; i < 32; i++)
+      if (result_data[32 + i] !== pattern(i, 9))
+        fail($sformatf("inactive table word %0d reads %08h while running, expected %08h", (37 * i + 11) % 256,
+                       result_data[32 + i], pattern(i, 9)));
+
+    // capture run against reads of its SRAMs, the last word read right after the run ends
+    ahb_write(CAPTURE_CONTROL, START);
+    count = 0;
+    polls = 0;
+    forever begin
+      queue_clear();
+      queue_transfer(1'b0, STATUS, '0);
+      queue_transfer(1'b0, CAPTURE_ERROR + 13'(4 * 255), '0);
+      queue_transfer(1'b0, CAPTURE_COUNT, '0);
+      ahb_run();
+      if (result_response[0] != OKAY || result_response[2] != OKAY)
+        fail("STATUS or CAPTURE_COUNT refused during a capture run");
+      if (result_data[2] < count || result_data[2] > 256)
+        fail($sformatf("CAPTURE_COUNT reads %0d after %0d", result_data[2], count));
+      count = result_data[2];
+      if (result_response[1] == OKAY) begin
+        if (result_data[0] & CAPTURE_BUSY)
+          fail("capture word 255 read OKAY although STATUS had just shown CAPTURE_BUSY");
+        last_word = result_data[1];
+        break;
+      end
+      if (!(result_data[0] & CAPTURE_BUSY))
+        fail("capture word 255 refused after STATUS had shown the run ended");
+      polls++;
+      if (polls > 100)
+        fail("the capture run never ended");
+    end
+    if (count != 256)
+      fail($sformatf("CAPTURE_COUNT reads %0d at the end of the run", count));
+
+    queue_clear();
+    for (int i = 0; i < 8; i++)
+      queue_transfer(1'b0, CAPTURE_ERROR + 13'(4 * i), '0);
+    for (int i = 248; i < 255; i++)
+      queue_transfer(1'b0, CAPTURE_ERROR + 13'(4 * i), '0);
+    ahb_run_okay("capture error words");
+    result_data[15] = last_word;
+    first_beat = -1;
+    for (int b = cal_first; b + 256 <= cal_first + cal_count && first_beat < 0; b++) begin
+      match = 1'b1;
+      for (int i = 0; i < 16; i++)
+        if (result_data[i] !== sign_extend({16'h0, cal_words[b + (i < 8 ? i : 240 + i) - cal_first][15:0]}, 16))
+          match = 1'b0;
+      if (match)
+        first_beat = b;
+    end
+    if (first_beat < 0)
+      fail("the capture error window holds no run of 256 consecutive errors");
+
+    // ABORT with no run open
+    ahb_write(CAPTURE_CONTROL, ABORT);
+    check_status(CAPTURE_BUSY, 0, "after ABORT with no run open");
+    ahb_check(CAPTURE_COUNT, 32'd256, " after ABORT with no run open");
+    ahb_check(CAPTURE_ERROR + 13'(4 * 255), last_word, " after ABORT with no run open");
+
+    run_checkpoints();
+    wait_compared();
+    $display("meetings: inactive table, capture from beat %0d and stream match", first_beat);
+
+    stop_events(1'b1);
   endtask
 
   // run selection, each run in its own process to keep the compiled functions small
@@ -2082,6 +2247,18 @@ module modulation_engine_tb;
   end
 
   initial begin
+    wait (selected == 9);
+    test_tap_pending();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 10);
+    test_meetings();
+    finished = 1'b1;
+  end
+
+  initial begin
     logic [31:0] value;
     $timeformat(-9, 3, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
@@ -2095,6 +2272,8 @@ module modulation_engine_tb;
       "pm_mode": watchdog_us = 300.0;
       "registers": watchdog_us = 1500.0;
       "stop_start": watchdog_us = 700.0;
+      "tap_pending": watchdog_us = 400.0;
+      "meetings": watchdog_us = 700.0;
       default: ;
     endcase
     clear_calibration();
@@ -2128,6 +2307,8 @@ module modulation_engine_tb;
       "pm_mode": selected = 6;
       "registers": selected = 7;
       "stop_start": selected = 8;
+      "tap_pending": selected = 9;
+      "meetings": selected = 10;
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait (finished);
