@@ -96,6 +96,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # closure on the routed database
 export ECO_SETUP_MARGIN = 0.05
+# Endpoints that the resizer leaves under the hold margin get this delay cell where setup has the room.
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+export ECO_HOLD_SETUP = 1.0
 # The plan holds every core port register within 0.15 ns of the mean clock arrival at the slow corner.
 # Routing moved some by up to 0.05 ns after the tree's step, so the ECO stage moves those over 0.13 ns.
 export PORT_CLOCK_LATE = 0.13

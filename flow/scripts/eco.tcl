@@ -40,6 +40,7 @@ proc report_state {label} {
   report_tns -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 }
 report_state "routed, late port registers moved"
 
@@ -72,6 +73,39 @@ foreach inst [$block getInsts] {
 utl::info FLW 963 "$sram_buffers SRAM inputs buffered for slew"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# hold on the extraction
+# The resizer judges every net it has touched on global-route estimates, even where it put back what it
+# tried, and a short net can then read nearly twice its extracted load. An endpoint behind such a net
+# looks repaired while the extraction still has it under the margin (u_delay_line/pair_am_q[21] read
+# 0.041 ns here and 0.009 ns at sign-off, at the fast corner). So the extraction is read again, and
+# each endpoint still under the margin gets a delay cell in front of its pin where setup allows.
+read_extraction
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [$end pin]] [$end slack]
+}
+set hold_cells 0
+foreach {name slack} $hold_ends {
+  set pin [get_pins $name]
+  set setup_ends [find_timing_paths -path_delay max -to $pin]
+  if {$setup_ends eq ""} {
+    utl::warn FLW 966 "$name has a hold check and no setup check, left as it is"
+    continue
+  }
+  set setup [expr {[[lindex $setup_ends 0] slack] * 1e9}]
+  if {$setup < $::env(ECO_HOLD_SETUP)} {
+    utl::warn FLW 965 "$name keeps a hold slack of [format %.3f [expr {$slack * 1e9}]] ns, with [format %.3f $setup] ns of setup"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  incr hold_cells
+}
+utl::info FLW 964 "[expr {[llength $hold_ends] / 2}] endpoints under the hold margin on the extraction, $hold_cells given a delay cell"
 
 # Only new and resized cells are legalized, so the routed ones keep their wires.
 set changed {}
@@ -144,6 +178,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-report_state "after the repairs, on estimates for the rerouted nets"
+report_state "after the repairs, on the extraction and on estimates for new nets"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
