@@ -84,7 +84,7 @@ clock-report-bad:
 LOGS = $(WORK_HOME)/logs/$(STAGE_DIR)
 SIGNOFF_OUT = build/signoff/full
 
-.PHONY: broadcast-fanout broadcast-fanout-bad current-density current-density-bad stage-slack stage-slack-bad
+.PHONY: broadcast-fanout broadcast-fanout-bad current-density current-density-bad feed-points stage-slack stage-slack-bad
 
 broadcast-fanout:
 	$(OPENROAD_PYTHON) scripts/broadcast_fanout.py --odb $(FINAL)
@@ -106,8 +106,14 @@ current-density-bad:
 		> $(WORK_HOME)/current_density_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: TopMetal1 carries" $(WORK_HOME)/current_density_bad.log
 
+# The chip's TopMetal2 straps assumed for the sign-off's feed points: 20 um wide, each net every 300 um,
+# VDD first at 75 um and VSS at 225 um above the die's lower edge. The output is the [power] table of
+# signoff/modulation_engine.toml.
+feed-points:
+	$(OPENROAD_PYTHON) scripts/feed_points.py --odb $(FINAL) --pitch 300 --width 20 --offset 75 225
+
 stage-slack:
-	python3 scripts/stage_slack.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_OUT) \
+	python3 scripts/stage_slack.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_OUT) --out $(VIEWS)/stage_slack.txt \
 		$(if $(wildcard $(ECO_RESULTS)/6_final.odb),--eco-logs $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT) \
 		--eco-reports $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT))
 
@@ -116,6 +122,42 @@ stage-slack-bad:
 	python3 scripts/stage_slack.py --logs tests/cases/stage_slack_bad/logs --reports tests/cases/stage_slack_bad/reports \
 		> $(WORK_HOME)/stage_slack_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: clock tree: .* has no cts__timing__setup__ws" $(WORK_HOME)/stage_slack_bad.log
+
+.PHONY: clone-listing lef-check lef-check-bad
+
+clone-listing:
+	$(OPENROAD_PYTHON) scripts/clone_listing.py --odb $(SIGNED) --out $(VIEWS)/clone_listing.txt
+
+lef-check:
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --config flow/config.mk
+
+# The bad abstract has a DDS pin on the top edge, VSS on Metal5, a TopMetal2 obstruction and an antenna statement.
+lef-check-bad:
+	mkdir -p $(WORK_HOME)
+	python3 scripts/check_lef.py --lef tests/cases/lef_bad/modulation_engine.lef --config flow/config.mk \
+		> $(WORK_HOME)/lef_check_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: dds_valid is on the top edge" $(WORK_HOME)/lef_check_bad.log
+
+# extra rule decks
+# The kit's extra rules run on the signed GDS in a folder of their own. They take hours on one core at
+# this size, so the sign-off leaves them out and this target stands apart from make signoff.
+DRC_EXTRA = build/drc-extra
+DRC_EXTRA_TIMEOUT = 36000
+
+.PHONY: drc-extra drc-extra-bad
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	timeout $(DRC_EXTRA_TIMEOUT) klayout -b -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+		-rd input=$(ECO_RESULTS)/6_final.gds -rd topcell=$(DESIGN) -rd report=$(CURDIR)/$(DRC_EXTRA)/maximal.lyrdb \
+		-rd threads=4 -rd run_mode=deep -rd log=$(CURDIR)/$(DRC_EXTRA)/maximal.log > $(DRC_EXTRA)/klayout.log 2>&1
+	python3 scripts/count_markers.py $(DRC_EXTRA)/maximal.lyrdb
+
+# The bad report holds one Metal1 spacing marker.
+drc-extra-bad:
+	mkdir -p $(WORK_HOME)
+	python3 scripts/count_markers.py tests/cases/drc_bad/markers.lyrdb > $(WORK_HOME)/drc_extra_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: 1 markers of rule M1.b" $(WORK_HOME)/drc_extra_bad.log
 
 # closure on the routed database
 # The ECO stage repairs slew, capacitance, setup and hold against extracted parasitics on a copy of the
@@ -160,17 +202,65 @@ signoff: eco
 	$(MAKE) --no-print-directory stage-slack || status=1; \
 	exit $$status
 
-# Each corner's timing model is written in a session of its own, because with several corners loaded
-# the fast model takes the slow clock-to-output.
+# hand-off views
+# Every view is written from the signed database, the sign-off extraction and the constraints as
+# sign-off reads them. Each corner's model is written in a session of its own, because with several
+# corners loaded the fast model takes the slow clock-to-output.
 VIEWS = $(CURDIR)/build/views/$(FLOW_VARIANT)
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+comma := ,
+space := $(subst ,, )
+view_liberty = $(CELL_LIB)/sg13g2_stdcell_$(1).lib$(comma)$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_$(2).lib$(comma)$(SRAM_LIB)/RM_IHPSG13_1P_256x48_c2_bm_bist_$(2).lib
+VIEW_LIBERTY_slow_1p08V_125C = $(call view_liberty,slow_1p08V_125C,slow_1p08V_125C)
+VIEW_LIBERTY_typ_1p20V_25C = $(call view_liberty,typ_1p20V_25C,typ_1p20V_25C)
+# the SRAM's fast view is characterized at -55 C
+VIEW_LIBERTY_fast_1p32V_m40C = $(call view_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+VIEW_OPENROAD = openroad -threads 4 -no_splash -exit
+# The fast model serves hold at the chip, so its clock-to-output is the early arrival. The slow and
+# typical models give the late one.
+VIEW_EARLY_CORNERS = fast_1p32V_m40C
+
+.PHONY: view-files check-views check-views-bad
+
 views: eco
-	for corner in slow typ fast; do \
-		$(ORFS_ECO) do-generate_abstract CORNERS=$$corner || exit 1; \
+	$(MAKE) --no-print-directory view-files
+
+view-files:
+	mkdir -p $(VIEWS)/check
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/
+	VIEW_ODB=$(SIGNED) VIEW_LEF=$(VIEWS)/$(DESIGN).lef $(VIEW_OPENROAD) scripts/write_view_lef.tcl > $(VIEWS)/check/lef.log
+	for corner in $(VIEW_CORNERS); do \
+		cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(VIEWS)/
-	cp $(ECO_RESULTS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(ECO_RESULTS)/$(DESIGN)_$(corner).lib) $(VIEWS)/
+	for mode in $(VIEW_MODES); do \
+		VIEW_ODB=$(SIGNED) VIEW_SDC=flow/constraints/$$mode.sdc VIEW_MODE=$$mode \
+		VIEW_CORNERS="$(foreach corner,$(VIEW_CORNERS),$(corner) {$(SIGNOFF_OUT)/parasitics/$(corner).spef $(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))})" \
+		$(VIEW_OPENROAD) scripts/view_references.tcl > $(VIEWS)/check/references_$$mode.log || exit 1; \
+		python3 scripts/write_view_sdc.py --sdc flow/constraints/$$mode.sdc --mode $$mode \
+			--references $(VIEWS)/check/references_$$mode.log --out $(VIEWS)/$(DESIGN)_$$mode.sdc || exit 1; \
+	done
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/write_view_liberty.py --odb $(SIGNED) \
+		--spef $(SIGNOFF_OUT)/parasitics/$(corner).spef --sdc $(VIEWS)/$(DESIGN)_func.sdc \
+		--liberty $(VIEW_LIBERTY_$(corner)) --out $(VIEWS)/$(DESIGN)_$(corner).lib \
+		$(if $(filter $(corner),$(VIEW_EARLY_CORNERS)),--early) &&) true
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory clone-listing lef-check stage-slack VIEWS=$(VIEWS)
 	ls -l $(VIEWS)
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --odb $(SIGNED) --parasitics $(SIGNOFF_OUT)/parasitics \
+		--early-corners $(subst $(space),$(comma),$(VIEW_EARLY_CORNERS)) \
+		$(foreach corner,$(VIEW_CORNERS),--cell-liberty $(corner)=$(VIEW_LIBERTY_$(corner)))
+
+# The bad model's dds_valid rises 50 ps late against the timing figures kept beside it.
+check-views-bad:
+	mkdir -p $(WORK_HOME)
+	python3 scripts/check_views.py --views tests/cases/views_bad --figures tests/cases/views_bad \
+		--corners slow_1p08V_125C --work $(WORK_HOME)/views_bad > $(WORK_HOME)/check_views_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: slow_1p08V_125C dds_valid clock-to-output rise .* off by +50" $(WORK_HOME)/check_views_bad.log
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/$(STAGE_DIR)
@@ -197,10 +287,21 @@ scan-shift:
 picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(SIGNED) IMAGE=runs/routed.png openroad -no_splash -exit flow/scripts/layout_image.tcl
 
+# runs/units.png is written by this target from the database before the ECO stage, which still has the
+# synthesis hierarchy. klayout, which draws it, is in the Python named by PYTHON_EXE.
+.PHONY: picture-units
+picture-units:
+	mkdir -p $(WORK_HOME)
+	$(OPENROAD_PYTHON) scripts/unit_image.py --odb $(FINAL) --json $(WORK_HOME)/units.json
+	$(PYTHON_EXE) scripts/unit_image.py --json $(WORK_HOME)/units.json --image runs/units.png
+
 ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory clock-report-bad
 	$(MAKE) --no-print-directory broadcast-fanout-bad
 	$(MAKE) --no-print-directory stage-slack-bad
+	$(MAKE) --no-print-directory lef-check-bad
+	$(MAKE) --no-print-directory check-views-bad
+	$(MAKE) --no-print-directory drc-extra-bad
 	$(MAKE) --no-print-directory scan-shift

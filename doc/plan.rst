@@ -502,6 +502,13 @@ The outline is a rectangle 1.3 times as wide as it is tall, sized for 54% utiliz
    * - lower-left corner
      - ``core_clk`` and ``core_rst_n``, calibration pins above them on the left edge
 
+.. figure:: ../runs/units.png
+   :width: 100%
+
+   Standard cells by unit on the final database before the ECO stage, which keeps the synthesis hierarchy, with the SRAMs named, the pins of each interface on their edge and the clock entry marked (``make picture-units`` on the build of runs/11-fresh-signoff.rst).
+
+The macros, pins and clock entry stand where the table puts them. The logic is placed without fences, and the placer arranged it by connectivity. The crossover fills the left half between the calibration pins and the table pair, and the equalizer the lower centre above the DDS pins. The tap update and stimulus line sit under the capture pair at the upper right, beside the capture logic that they feed, and the deviation stage lies between the table pair and the AHB bridge. The register file spreads along its loads, through the deviation stage and under the bridge. The output stage keeps two clusters, at the DDS pins and at the sigma-delta pins.
+
 The clock enters at the lower-left corner. The tree must reach the crossover and equalizer, about two thirds of the flops, within 2.7 ns of insertion delay and 0.6 ns of skew, and every core port register must arrive within 0.15 ns of the mean at the slow corner.
 
 The tree is the stock builder's, with leaf clusters of at most 8 and buffers every 200 um from the root, followed by three steps of the project's own. Any clock net left with more than 8 loads is split behind copies of its driver, the port registers that arrive early get a buffer or delay cell in front of their clock pins until they lie within 0.1 ns of the mean, and timing is repaired against the port budgets counted from the built tree. Routing can move a port register after the mean by some 0.05 ns more, so the ECO stage on the routed database moves any port register over 0.13 ns after the mean, by the sign-off extraction, one buffer up the tree. A trunk from the entry to region taps was built as well and gave less insertion delay but more skew, with the DDS port registers late (runs/07-clock-trunk.rst), so it is kept only as an option.

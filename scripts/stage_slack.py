@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--eco-logs", help="log folder of the ECO variant")
     parser.add_argument("--eco-reports", help="report folder of the ECO variant")
     parser.add_argument("--signoff", help="output folder of the sign-off run")
+    parser.add_argument("--out", help="a file to hold a copy of the table and verdict")
     args = parser.parse_args()
     if bool(args.eco_logs) != bool(args.eco_reports):
         parser.error("--eco-logs and --eco-reports go together")
@@ -139,21 +140,25 @@ def main():
 
     header = ["stage", "setup WNS", "setup TNS", "hold WNS", "worst paths at", "note"]
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    print("slack in ns, the flow's stages first, then the sign-off modes and corners")
+    lines = ["slack in ns, the flow's stages first, then the sign-off modes and corners"]
     for row in [header] + rows:
-        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
 
     for name, setup, hold in checked:
         if setup < 0:
             failures.append(f"{name}: setup slack {setup:.3f} ns")
         if hold < 0:
             failures.append(f"{name}: hold slack {hold:.3f} ns")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if failures:
-        return 1
-    print(f"PASS: every stage reported its slack, and none is negative at {', '.join(name for name, *_ in checked)}")
-    return 0
+    lines += [f"FAIL: {failure}" for failure in failures]
+    if not failures:
+        lines.append(f"PASS: every stage reported its slack, and none is negative at "
+                     f"{', '.join(name for name, *_ in checked)}")
+    print("\n".join(lines))
+    if args.out:
+        os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(["written by make stage-slack"] + lines) + "\n")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
