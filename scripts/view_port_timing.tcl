@@ -8,18 +8,9 @@ foreach name {ODB LIBERTY SPEF SDC PORTS} {
 foreach liberty $::env(VIEW_LIBERTY) { read_liberty $liberty }
 read_db $::env(VIEW_ODB)
 
-# The port delays come next with a zero delay each. Drivers stay out, as they do for the model. An
-# input delay that had a reference pin is never deleted, because OpenSTA crashes some time after that.
-set source [open $::env(VIEW_SDC)]
-set constraints [file tempfile constraints_file .sdc]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^(set_driving_cell|set_input_delay|set_output_delay) } $line]} continue
-  puts $constraints $line
-}
-close $source
-close $constraints
-read_sdc $constraints_file
-file delete $constraints_file
+# The port delays come next with a zero delay each.
+source [file join [file dirname [info script]] view_constraints.tcl]
+read_view_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # margins count without uncertainty, as the model's checks do
@@ -38,17 +29,6 @@ foreach {pattern clock} $::env(VIEW_PORTS) {
 }
 
 read_spef $::env(VIEW_SPEF)
-
-# An unconnected port has no path, which OpenSTA reports as a slack of zero.
-proc port_slacks {port properties} {
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  set connected [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
-  set slacks {}
-  foreach property $properties {
-    lappend slacks [expr {$connected ? [get_property $port $property] : 1e30}]
-  }
-  return $slacks
-}
 
 foreach {port clock} $ports {
   set slacks [port_slacks $port {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}]

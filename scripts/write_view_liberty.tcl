@@ -7,23 +7,8 @@ foreach name {ODB LIBERTY SPEF SDC MODEL FIGURES} {
 foreach liberty $::env(VIEW_LIBERTY) { read_liberty $liberty }
 read_db $::env(VIEW_ODB)
 
-# Drivers stay out, because the model counts a clock port's driving cell into every arc from it. The
-# port delays stay out as well, so that the zero delays below need not replace them, as OpenSTA crashes
-# some time after an input delay that had a reference pin is deleted. Their clocks are kept.
-set source [open $::env(VIEW_SDC)]
-set constraints [file tempfile constraints_file .sdc]
-set port_clocks {}
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^set_(input|output)_delay .*-clock (\S+) .*-max .*\[get_ports (.*)\]$} $line -> direction clock ports]} {
-    foreach port [get_ports [lindex $ports 0]] { dict set port_clocks [get_full_name $port] $clock }
-  }
-  if {[regexp {^(set_driving_cell|set_input_delay|set_output_delay) } $line]} continue
-  puts $constraints $line
-}
-close $source
-close $constraints
-read_sdc $constraints_file
-file delete $constraints_file
+source [file join [file dirname [info script]] view_constraints.tcl]
+set port_clocks [read_view_constraints $::env(VIEW_SDC)]
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
@@ -49,17 +34,6 @@ dict for {name clock} $port_clocks {
   } else {
     set_output_delay 0 -clock $clock $port
   }
-}
-
-# An unconnected port has no path, which OpenSTA reports as a slack of zero.
-proc port_slacks {port properties} {
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  set connected [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
-  set slacks {}
-  foreach property $properties {
-    lappend slacks [expr {$connected ? [get_property $port $property] : 1e30}]
-  }
-  return $slacks
 }
 
 set figures [open $::env(VIEW_FIGURES) w]
