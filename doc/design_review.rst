@@ -76,12 +76,12 @@ The architecture plan was reviewed against the statement of work before design w
      - Horizontal Metal5 stripes over the cell rows covered Metal1 rails of the other net and dropped their via stacks.
      - moderate
      - Metal5 stripes only in macro grids over the SRAMs. The core rails join TopMetal1 directly.
-     - CI's unconnected-supply check after placement, and the grid (no pin or shape cut off on either net) and ir checks of sign-off, which passed (runs/06-clean-signoff.rst, runs/11-fresh-signoff.rst)
+     - CI's unconnected-supply check after placement, and the grid (no pin or shape cut off on either net) and ir checks of sign-off, which passed (runs/06-clean-signoff.rst, runs/11-fresh-signoff.rst, and with the grid fed only at the chip's strap crossings in runs/13-ir-feed-points.rst and runs/15-release-signoff.rst)
    * - R14
      - SRAM address and data inputs need 0.85 to 1.04 ns of hold at the slow corner, which one channel register does not give.
      - minor
      - One delay cell per SRAM address and data input is planned in the channels.
-     - hold of the sign-off run at every corner, which passed with the flow's and the ECO's hold buffers in place of planned delay cells (+0.009 ns at fast, +0.150 ns at slow, runs/11-fresh-signoff.rst)
+     - hold of the sign-off run at every corner, which passed with the flow's and the ECO's hold buffers in place of planned delay cells (+0.031 ns at fast, +0.150 ns at slow, runs/15-release-signoff.rst)
    * - S1
      - In PM mode the first difference of two saturated low-band samples can need 25 bits. Saturating it loses the excess for good, so the loop's phase slips every period of a PM square wave.
      - serious

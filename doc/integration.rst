@@ -6,7 +6,25 @@ The modulation engine is delivered as one hard macro, ``modulation_engine``, wit
 Clocks
 ------
 
-``core_clk`` comes from the DDS divider (2.24 GHz divided by 16) and enters at the lower-left corner of the macro, next to the DDS port. The macro's own tree is balanced from that pin, so the chip must deliver the clock to that pin with the DDS core's registers in mind: the DDS port's output budget of 2.5 ns counts from the mean clock arrival at the macro's port registers.
+``core_clk`` comes from the DDS divider (2.24 GHz divided by 16) and enters at the lower-left corner of the macro, next to the DDS port. The macro's own tree is balanced from that pin. The port budgets count from the mean clock arrival at the macro's registers, which the constraints of the views name as a reference pin, so the chip must deliver the clock to the DDS core and to the sigma-delta modulator with the macro's insertion delay in mind.
+
+.. list-table:: Clock arrival inside the macro, from its clock pin (runs/15-release-signoff.rst)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, mean at the registers (ns)
+     - ``fabric_clk``, mean at the registers (ns)
+   * - slow_1p08V_125C
+     - 1.945
+     - 0.446
+   * - typ_1p20V_25C
+     - 1.238
+     - 0.283
+   * - fast_1p32V_m40C
+     - 0.846
+     - 0.193
+
+At the slow corner every core port register lies within 0.125 ns of the mean (``scripts/clock_report.py --spef`` on the signed database). A chip register that takes the DDS port's data on the same edge sees it change no earlier than the fast model's clock-to-output, 0.891 ns after the edge at the macro's ``core_clk`` pin (the earliest of the ``dds_*`` outputs at the 20 fF load, in the fast model with the early derate). At the fast corner the clock reaches the macro's registers 0.846 ns after the pin on the mean, and the sign-off's output hold at the DDS port, against a hold budget of 0 at the reference pin, keeps +0.113 ns at ``dds_offset[27]``, the output of that earliest arc. Inside the macro, hold at the fast corner keeps 0.031 ns. The chip's hold at the DDS port is met where the DDS core's clock arrives at most that clock-to-output, less the DDS registers' own hold time, after the macro's pin.
 
 ``fabric_clk`` is the AHB-Lite clock at 50 MHz. It is asynchronous to ``core_clk`` and is never timed against it, because every crossing goes through the bridge's handshake inside the macro.
 
@@ -47,7 +65,14 @@ Every port is timed with an sg13g2_buf_4 driver and a 20 fF load. Every output c
 Supplies and layers
 -------------------
 
-The macro's supply pins are its vertical TopMetal1 stripes (VDD and VSS). TopMetal2 is free for the chip's grid, which should cross the TopMetal1 stripes and join them with vias. Signals use Metal1 to Metal5 only. The macro's own static IR drop is held within the specification's 3% per rail from its TopMetal1 pins, so the chip grid's share of the drop must be added to it.
+The macro's supply pins are its vertical TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um per net (19 for VDD and 20 for VSS). TopMetal2 is free for the chip's grid, which must cross the stripes and join them with TopVia2 arrays. Signals use Metal1 to Metal5 only.
+
+The static IR drop of the specification, 3% per rail, is shared between the chip and the macro. The macro's figure assumes horizontal TopMetal2 straps 20 um wide, each net every 300 um, with the first VDD strap 75 um and the first VSS strap 225 um above the macro's lower edge, and it is fed only at their crossings with the stripes (``make feed-points``, runs/13-ir-feed-points.rst). From those crossings to the cells the macro takes 0.115% on VDD and 0.107% on VSS at 56.2 mW (runs/15-release-signoff.rst), and leaves the rest of the 3% to the chip's straps, bumps and package. A sparser pattern lengthens the run along each stripe and adds to the macro's share. Every grid segment, TopMetal1 included, is within the technology LEF's DC current limits at that power, the worst at Metal1 at 28% of its limit, with TopMetal1 at 1.8% (0.59 mA on a 2.2 um stripe, ``scripts/current_density.py``).
+
+Metal fill
+----------
+
+The macro carries no metal or active fill, and it was extracted and timed without any. The chip's fill may enter the macro on every layer, Activ and GatPoly to TopMetal2, as the kit's fill generator draws it (floating, at its own spacing from drawn shapes), and the density rules are judged at the chip with the macro filled. The macro's timing views do not include the coupling of that fill. The worst setup slack inside the macro is +0.131 ns at the slow corner, and the chip's sign-off must extract the macro with its fill to confirm it.
 
 Scan
 ----
@@ -57,26 +82,41 @@ Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_
 Hand-off views
 --------------
 
-``make views`` writes the views from the database after the ECO stage into ``build/views/base``:
+``make views`` writes the views from the signed database (after the ECO stage), the sign-off extraction and the constraints as sign-off reads them, into ``build/views/base``. It then runs the view check, the clone listing, the LEF check and the per-stage slack table, each of which fails the target if it fails.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - Corner or mode
+     - Made by
    * - ``6_final.gds``
-     - layout with the SRAMs' GDS merged in
+     - layout
+     - the flow's GDS of the ECO variant, with the SRAMs' GDS merged in
    * - ``modulation_engine.lef``
-     - abstract with pins and obstructions
-   * - ``modulation_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each written in a session with only its own corner loaded
+     - abstract
+     - ``write_abstract_lef`` on the signed database (``scripts/write_view_lef.tcl``): pins on their edges, supplies on TopMetal1, obstructions over Metal1 to TopMetal1, nothing on TopMetal2
    * - ``6_final.v``
-     - scan-inserted netlist without physical cells
-   * - ``6_final.spef``
-     - parasitics from the flow's own extraction
-   * - ``6_final.sdc``
-     - constraints of the functional mode as the flow used them
+     - netlist
+     - the flow, scan-inserted, without physical cells
+   * - ``modulation_engine_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``
+     - slow (capacitance times 1.12), typical, fast (times 0.88)
+     - the sign-off extraction (OpenRCX with the kit's rules, which are nominal only)
+   * - ``modulation_engine_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - 1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C
+     - ``scripts/write_view_liberty.py``, one corner per session with that corner's SPEF
+   * - ``modulation_engine_func.sdc``, ``modulation_engine_shift.sdc``
+     - functional, scan shift
+     - ``scripts/write_view_sdc.py`` from the constraints of each mode
+   * - ``clone_listing.txt``
+     - signed database
+     - ``scripts/clone_listing.py``: every register and buffer of the sample and error-sign broadcasts, with loads and location
+   * - ``stage_slack.txt``
+     - every stage
+     - ``scripts/stage_slack.py``: worst slack by stage, from the flow's reports to sign-off
 
-Each timing model is written in a session with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. In the views that ``make views`` wrote from the build of runs/11-fresh-signoff.rst, as in those of runs/06-clean-signoff.rst, the clock-to-output of ``dds_valid`` at the smallest load is 2.42 ns slow, 1.55 ns typical and 1.07 ns fast.
+Each timing model is written in a session with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. ``write_timing_model`` lays out the arcs, and every setup, hold and clock-to-output figure is then timed again in the same session with the sign-off's 5% derates, because the model writer leaves the derates out and counts an output's own wire into its driver's load twice. The slow and typical models give the late clock-to-output, for setup. The fast model gives the early one, because it serves hold at the chip. The macro's arcs carry the derates already, so the chip must not derate them again. The resets' arcs (``core_rst_n``, ``fabric_rst_n``, which have no port delay) keep the model writer's figures, and the models have no separate minimum arcs.
 
-The constraints of both modes as written are ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc``. The timing models count the port budgets from the macro's pins, with the clock latency inside the macro included, so a chip-level tree should balance to the macro's ``core_clk`` pin and not to its registers. The SPEF is the flow's extraction with the platform's rules, while sign-off extracts again with the kit's own rules. On the final database before the ECO, the flow's extraction gave a worst setup slack of -0.262 ns where sign-off gave -0.479 ns.
+The view check (``scripts/check_views.py``) times the signed database afresh at each corner with the sign-off extraction and compares every port arc of the DDS, sigma-delta, calibration and AHB interfaces with the model, within 5 ps. In runs/15-release-signoff.rst the largest difference was 1.9 ps, at the slow ``dds_offset[29]`` clock-to-output, and no arc was off by more than 5 ps.
+
+The constraints of the views stand alone. Each port budget counts from a reference pin, the register clock pin nearest the mean arrival of its clock at every corner, and the file gives that pin's latency against the mean. Sign-off picks the pin at each corner on its own, so its reference can differ from the views' by a few picoseconds. In functional use ``scan_enable`` and ``test_mode`` are held at 0. The timing models count the port budgets from the macro's pins, with the clock latency inside the macro included, so a chip-level tree should balance to the macro's ``core_clk`` pin and not to its registers.

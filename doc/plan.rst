@@ -439,7 +439,7 @@ Signed fields read back sign-extended to 32 bits, and unused bits read as 0. TAP
 Size
 ----
 
-The statement of work estimated about 31,000 cells with six equalizer taps. Synthesis of the frozen RTL gives 42,077 logic cells at four taps, the fewest accepted, without buffers, ties and fill (``flow/scripts/count_cells.py`` on the synthesized netlist of runs/11-fresh-signoff.rst). The design carries no padding and no function was cut, so 42,077 cells at four taps is the planned size. Six taps would give 49,698 (runs/01-trial-synthesis.rst).
+The statement of work estimated about 31,000 cells with six equalizer taps. Synthesis of the frozen RTL gives 42,077 logic cells at four taps, the fewest accepted, without buffers, ties and fill (``flow/scripts/count_cells.py`` on the synthesized netlist of runs/11-fresh-signoff.rst, and the same count in the size check of runs/15-release-signoff.rst). The design carries no padding and no function was cut, so 42,077 cells at four taps is the planned size. Six taps would give 49,698 (runs/01-trial-synthesis.rst).
 
 Eleven two-stage 18 by 18 multipliers set the size. The kit has no full-adder cell, so each costs about 2,700 cells with its pipeline registers (2,685 in the synthesis statistics), where the estimate allowed about 2,000. The interpolation multiplier of the NCO is narrower (1,972).
 
@@ -505,7 +505,7 @@ The outline is a rectangle 1.3 times as wide as it is tall, sized for 54% utiliz
 .. figure:: ../runs/units.png
    :width: 100%
 
-   Standard cells by unit on the final database before the ECO stage, which keeps the synthesis hierarchy, with the SRAMs named, the pins of each interface on their edge and the clock entry marked (``make picture-units`` on the build of runs/11-fresh-signoff.rst).
+   Standard cells by unit on the final database before the ECO stage, which keeps the synthesis hierarchy, with the SRAMs named, the pins of each interface on their edge and the clock entry marked (``make picture-units`` on the build of runs/11-fresh-signoff.rst; the release build of runs/15-release-signoff.rst draws it byte for byte the same).
 
 The macros, pins and clock entry stand where the table puts them. The logic is placed without fences, and the placer arranged it by connectivity. The crossover fills the left half between the calibration pins and the table pair, and the equalizer the lower centre above the DDS pins. The tap update and stimulus line sit under the capture pair at the upper right, beside the capture logic that they feed, and the deviation stage lies between the table pair and the AHB bridge. The register file spreads along its loads, through the deviation stage and under the bridge. The output stage keeps two clusters, at the DDS pins and at the sigma-delta pins.
 

@@ -197,13 +197,27 @@ Own checks
    * - ``scripts/stage_slack.py``
      - the worst setup and hold slack of every flow stage, the ECO and each sign-off mode and corner, none negative at sign-off
      - metrics with one stage's figure missing (``make stage-slack-bad``)
+   * - ``scripts/check_views.py``
+     - every port arc of the DDS, sigma-delta, calibration and AHB interfaces in each corner's timing model against timing of the signed database with that corner's sign-off extraction, within 5 ps, and each view SPEF equal to the sign-off's
+     - a cut model whose ``dds_valid`` clock-to-output is 50 ps late (``make check-views-bad``)
+   * - ``scripts/check_lef.py``
+     - every statement of the abstract read, each signal pin on its planned edge and on Metal1 to Metal5, supplies on TopMetal1 only, obstructions covering the core on Metal1 to Metal5, nothing on TopMetal2
+     - a LEF with a DDS pin on the top edge, VSS on Metal5, a TopMetal2 obstruction and an unread statement (``make lef-check-bad``)
+   * - ``scripts/clone_listing.py``
+     - the listing of every register, flow clone and buffer of the broadcasts, none of the registers over 24 loads and no group empty
+     - the netlist of ``make broadcast-fanout-bad``, run by hand (``FAIL: u_crossover/g_multiplier[0].u_tap/broadcast_q[3]$_DFF_PN0_ drives 30 loads, more than 24``, exit 1), not in a target
+   * - ``scripts/count_markers.py``
+     - no marker of the kit's extra DRC rules (``make drc-extra``), and a report that reads to its end
+     - a report with one Metal1 spacing marker (``make drc-extra-bad``)
 
 Not checked
 -----------
 
 - The ERROR rule of STATUS.UPDATE_PENDING on its own. An update is in flight only while CAL_ENABLE is set or within 3 core cycles of the write that clears it, and the next transfer reaches the core later than that, so ``tap_pending`` meets an update only with CAL_ENABLE set. Without the UPDATE_PENDING term the rule would give the same responses at the pins.
 - Errors accepted within L + 12 cycles before a stop. The model rejects them, so the bench sends none there.
-- The DC current limit of TopMetal1. The IR analysis feeds the grid along its whole TopMetal1 pins, so no current flows along the stripes in its solution, and the check reads zero there.
+- The drop and current density under any chip strap pattern other than the one assumed (integration notes, section Supplies and layers), and dynamic drop.
+- Arcs of the timing models that the view check does not compare: the resets' arcs, the clock-tree arcs, output transitions and pin capacitances.
+- Timing of the macro with the chip's metal fill in it.
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.
 - Equivalence of the whole netlist to the RTL. The sign-off's rtl check leaves 3 of 14,025 compare points, the top partial product bit of three multipliers, to 20,000 random cycles.
 - Hold timing of the shift paths in simulation. The scan shift simulation is two-state with zero delay, so it checks connectivity and shift order only.
