@@ -166,6 +166,46 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 64.5%
+   * - hold fix of the ECO stage on the final database of ad4fe54 (runs/12-hold-margin.rst)
+     - fc7decb on the build of ad4fe54
+     - GDS after the ECO, sign-off checks of timing, clocks, routing and layout passed
+     - +0.131
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 64.5%
+   * - IR drop fed at the assumed chip strap crossings (runs/13-ir-feed-points.rst)
+     - 3fd6c51 on the signed database of ad4fe54
+     - ir and current density passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 42,077
+     - 64.5%
+   * - extra DRC deck on the signed GDS (runs/14-extra-drc.rst)
+     - ad4fe54; a1f21b1
+     - extra deck, no marker
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (extra deck)
+     - 42,077
+     - 64.5%
+   * - release: fresh make signoff with the locked limits compared, and --release (runs/15-release-signoff.rst)
+     - a1f21b1
+     - GDS after the ECO, sign-off PASS and release PASS, own scripts passed, views checked
+     - +0.131
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 64.5%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 

@@ -4,7 +4,19 @@
 
 ![Routed design at four taps after the ECO stage, from make picture](runs/routed.png)
 
-The block is signed off. `make signoff` rebuilt it from a fresh clone of commit ad4fe54 to GDS, through the ECO stage, in 151 minutes, the `signoff` command gave SIGNOFF PASS, and every one of the project's own scripts passed in the same run (runs/11-fresh-signoff.rst). Every bound of the plan is met after routing, including the window of 0.15 ns around the mean clock arrival for the port registers (design review, row R12), which the ECO stage closes by moving two late calibration input registers one buffer up the tree (runs/10-port-register-eco.rst). Two rows stay in `signoff/pending`, both about the cell count against the plan, and neither is a check of the command.
+The block is signed off and released as 1.0 at commit a1f21b1. `make signoff` rebuilt it from a fresh clone of that commit, with an empty build folder and the locked limits compared, to GDS through the ECO stage in 135 minutes; the `signoff` command gave SIGNOFF PASS with the die area goal in it, and every one of the project's own scripts passed in the same run. `signoff run --release` then gave SIGNOFF PASS on that build (runs/15-release-signoff.rst). Figures below are from that run unless another run is named. Later commits change documents only.
+
+## Closed and open
+
+Closed: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes; `signoff/pending` is empty. The kit's extra DRC deck, which the sign-off leaves out above 10,000 cells, ran on the signed GDS with no marker (runs/14-extra-drc.rst).
+
+Open, each with its reason in the verification plan (Verification, section Not checked) and in the integration notes:
+
+- The ERROR rule of STATUS.UPDATE_PENDING alone cannot be told apart at the pins from the CAL_ENABLE rule, so the bench meets it only with CAL_ENABLE set.
+- The timing models carry no separate minimum arcs, and their reset and clock-tree arcs are the model writer's, not timed again against sign-off.
+- The views' constraints use one reference pin for all corners, while sign-off picks one per corner (a few picoseconds apart).
+- Timing with the chip's metal fill, other chip strap patterns than the one assumed, and dynamic drop are not analysed.
+- The LEF's TopMetal1 obstruction covers the supply stripes; access to them from TopMetal2 was not checked at a chip.
 
 ## RTL freeze
 
@@ -12,30 +24,30 @@ The RTL is frozen at commit 11fc988. The outline is fixed with it at 1494.24 x 1
 
 ## Targets and results
 
-Figures without another run named are from the fresh build of runs/11-fresh-signoff.rst. Its database before the ECO stage is bit for bit that of runs/06-clean-signoff.rst and runs/09-fresh-signoff.rst.
+From the release run, runs/15-release-signoff.rst, at commit a1f21b1, unless another run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
 | DDS port throughput | 140 MSa/s | 140.02 MSa/s (bench `+test=workload`) |
 | Sigma-delta port throughput | 35 MSa/s | 35.004 MSa/s (bench `+test=workload`) |
-| Outputs bit-exact against the model | every run, RTL and netlists | 8 of 8 runs on RTL, synthesized and final netlists (sign-off bench and gatesim) |
+| Outputs bit-exact against the model | every run, RTL and netlists | every run on RTL, synthesized and final netlists (sign-off bench and gatesim) |
 | NCO latency less the delay setting | constant, at most 27 cycles | 25 cycles at D = 8 and 512 (`scripts/run_latency.sh`) |
 | Error input to updated tap | at most 3 cycles | 3 cycles (`scripts/run_latency.sh`) |
 | Setup at slow, 1.08 V, 125 C, 5% OCV | 7.142 ns | WNS +0.131 ns, TNS 0 (func); +19.109 ns (shift) |
-| Hold at every corner | met | +0.009 ns at fast (func and shift), +0.150 ns at slow |
+| Hold at every corner | met | +0.031 ns at fast (func and shift), +0.091 ns at typical, +0.150 ns at slow; the ECO stage keeps at least 0.02 ns (runs/12-hold-margin.rst) |
 | Insertion delay, core domain | at most 2.7 ns | 2.591 ns at slow after the tree with placement estimates, 2.295 ns routed with the sign-off extraction (`scripts/clock_report.py`) |
 | Skew, core domain | at most 0.6 ns | 0.449 ns after the tree, 0.492 ns routed (`scripts/clock_report.py`) |
-| Port registers from the mean arrival | 0.15 ns (plan) | -0.092 to +0.114 ns after the tree; -0.096 to +0.125 ns routed, after the ECO stage moved two late registers (`scripts/clock_report.py --spef`; sign-off 0.125 ns, limit 0.5 ns) |
-| Broadcast fanout | at most 24 loads | at most 8 on 148 registers (`scripts/broadcast_fanout.py`) |
-| Static IR drop | at most 3% per rail | 0.095% on VDD, 0.091% on VSS, fed over the TopMetal1 pins |
-| Grid current density | technology LEF's DC limits | worst 28% of the limit, on Metal1 (`scripts/current_density.py`) |
-| DRC, LVS, antennas, routing | clean | clean (DRC main deck; the extra decks are left out above 10,000 cells, and the density rules are not run, since the block carries no metal fill) |
+| Port registers from the mean arrival | 0.15 ns (plan) | -0.092 to +0.114 ns after the tree; -0.096 to +0.125 ns routed, after the ECO stage (`scripts/clock_report.py --spef`; sign-off's clocks check 0.125 ns, limit 0.5 ns) |
+| Broadcast fanout | at most 24 loads | at most 8 on 148 registers (`scripts/broadcast_fanout.py`, clone listing of the views) |
+| Static IR drop | at most 3% per rail | 0.115% on VDD, 0.107% on VSS, fed only at the crossings of the assumed chip TopMetal2 straps (20 um wide, 300 um pitch per net) |
+| Grid current density | technology LEF's DC limits | worst 28% of the limit, on Metal1; TopMetal1 at 1.8% (`scripts/current_density.py`) |
+| DRC, LVS, antennas, routing | clean | clean (sign-off's main deck; extra deck with no marker, runs/14-extra-drc.rst; density rules not run, since the block carries no metal fill) |
 | Scan | 8 chains | 8 chains of 534 flops shift in simulation (`scripts/run_scan_shift.sh`) |
 | Cells | about 31,000 estimated at 6 taps; 42,077 planned at 4 taps (specification, section Size) | 42,077 logic cells at 4 taps |
-| Outline | 1.3:1, 54% starting utilization | 1494.24 x 1156.68 um die, 64.5% after routing |
+| Outline | 1.3:1, 54% starting utilization; die area goal at most 1,728,400 um2 | 1494.24 x 1156.68 um die (1,728,358 um2), 64.5% of the core after routing, SRAMs included (flow report) |
 | Power | | 56.2 mW on the workload at typical |
 
-Coverage of the RTL by the bench is 99.2% of lines and 98.7% of branches (runs/11-fresh-signoff.rst), and the bench catches 29 of 30 drawn mutants (the survivor is shown equivalent in `doc/verification.rst`) and 20 of 20 in control logic. Six faults of the design review, planted back into the RTL by the sign-off's faults check, each make their testbench run fail.
+Coverage of the RTL by the bench is 99.2% of lines (590 of 595) and 98.7% of branches (231 of 234), and the bench catches 29 of 30 drawn mutants (the one survivor is argued to change no output in Verification, section Coverage and mutants; the tool did not prove it) and 20 of 20 in control logic. Six faults of the design review, planted back into the RTL by the sign-off's faults check, each make their testbench run fail.
 
 The per-stage worst slack (`make stage-slack`) of the same build:
 
@@ -44,9 +56,32 @@ The per-stage worst slack (`make stage-slack`) of the same build:
 | detailed placement, ideal clocks | +0.069 | 0 | -0.724 (repaired after the tree) |
 | global route | -0.818 | -2.782 | +0.023 |
 | final, flow extraction | -0.262 | -0.262 | -0.010 |
-| after the ECO, flow extraction | +0.315 | 0 | +0.010 |
+| after the ECO, flow extraction | +0.315 | 0 | +0.029 |
 | sign-off, func slow | +0.131 | 0 | +0.150 |
-| sign-off, func fast | +2.769 | 0 | +0.009 |
+| sign-off, func typical | +2.455 | 0 | +0.091 |
+| sign-off, func fast | +2.769 | 0 | +0.031 |
+| sign-off, shift slow / typical / fast | +19.109 / +19.378 / +19.531 | 0 | +0.150 / +0.091 / +0.031 |
+
+## Release 1.0
+
+| Item | |
+|---|---|
+| Version | 1.0 |
+| Commit | a1f21b1 |
+| `make signoff` | fresh clone of a1f21b1, empty build folder, locked limits compared, 8 threads, 135 minutes: SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, record), own scripts passed, `runs/signoff.csv` renewed with `--record` |
+| `signoff run --release` | on the same build: SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) |
+| Views | `make views` on the same build writes into `build/views/base`: GDS, LEF, Liberty per corner (slow, typical, fast), the scan-inserted netlist, SPEF per corner, the SDC of the functional and the scan shift mode, the clone listing and the per-stage slack table; the view check passed (1.9 ps at most) |
+| Integration | Integration notes: clocks and insertion delay, resets, port budgets, supplies and strap pattern, metal fill, scan, the views |
+
+To build the release: clone the release commit, `make signoff` (about 135 minutes at 8 threads), then `make views` and, for the extra deck, `make drc-extra` (90 minutes on the release GDS, mostly on one core).
+
+Checks skipped or left out, with the reason:
+
+- The kit's density rules: the block carries no fill, and density is judged at the chip with its fill (integration notes, section Metal fill).
+- The extra DRC deck inside `make signoff`: the sign-off leaves it out above 10,000 cells; it runs as `make drc-extra` on its own (runs/14-extra-drc.rst).
+- Sign-off checks not applicable to this block, as the command reports them: frozen (the configuration freezes nothing), rebuilt (no rebuilt view is listed), levels (no hardened block inside), and record in the `--record` run, which writes the figures rather than compares them.
+- The clone listing's bad input runs by hand, not in a target (Verification, section Own checks).
+- The items listed under Closed and open above.
 
 ## Layout of the repository
 
@@ -55,30 +90,32 @@ The per-stage worst slack (`make stage-slack`) of the same build:
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, verification |
 | `rtl/` | SystemVerilog, one module per file, kit cells behind wrappers |
 | `model/` | bit-exact Python reference model and its tests |
-| `tb/`, `tests/` | self-checking testbench, vector generator and vectors, latency testbench |
-| `flow/` | ORFS configuration, constraints by mode, floorplan, grid, scan and hook scripts |
-| `scripts/` | the project's own checks (floorplan and scan targets, latency, reset, scan shift, clock tree, broadcast fanout, current density, stage slack) |
+| `tb/`, `tests/` | self-checking testbench, vector generator and vectors, latency testbench, bad inputs of the own checks |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, grid, scan, ECO and hook scripts |
+| `scripts/` | the project's own checks and view writers (floorplan and scan targets, latency, reset, scan shift, clock tree, broadcast fanout, current density, feed points, stage slack, views, LEF, clone listing, DRC markers, pictures) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, Verilator 5, OpenROAD, and Python 3 with pytest.
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, Verilator 5, OpenROAD, KLayout (and the klayout module of the Python named by `$PYTHON_EXE`), and Python 3 with pytest.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast and stage-slack checks on bad inputs, scan shift simulation (22.6 minutes on a clean clone of 2260339) |
+| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast, stage-slack, LEF, view and DRC-marker checks on bad inputs, scan shift simulation (21 minutes on a clean clone of d874284 with an empty HOME) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, under `build/flow` (`EQUALIZER_TAPS=N` gives a trial variant) |
 | `make check-floorplan` | holds the placed design and settings to the floorplan and scan targets |
 | `make latency` | both latency bounds from a simulation that probes the registers |
 | `make cts`, `make route`, `make final` | the flow on to GDS |
-| `make eco` | the closing ECO on the final database against the sign-off extraction, in the variant `base_eco`: late port registers moved one buffer up the tree, then the resizer's slew, capacitance and fanout repair, a buffer at each SRAM input over its slew, and setup and hold repair |
-| `make signoff` | rebuilds to GDS and through the ECO, runs `signoff` in full and the project's own scripts (151 minutes on a fresh clone of ad4fe54; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views` | hand-off views from the ECO database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make picture` | writes `runs/routed.png` from the ECO database |
-| `make clock-report-routed`, `make broadcast-fanout`, `make current-density`, `make stage-slack` | the own checks of `make signoff`, one at a time |
+| `make eco` | the closing ECO on the final database against the sign-off extraction, in the variant `base_eco`: late port registers moved one buffer up the tree, the resizer's slew, capacitance and fanout repair, a buffer at each SRAM input over its slew, setup and hold repair, and a delay cell at each endpoint still under the hold margin on the extraction |
+| `make signoff` | rebuilds to GDS and through the ECO, runs `signoff` in full and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | hand-off views from the ECO database, then the view check, clone listing, LEF check and stage-slack table |
+| `make drc-extra` | the kit's extra DRC deck on the signed GDS, in `build/drc-extra`, with its markers counted |
+| `make feed-points` | the `[power]` feed points of the sign-off configuration at the assumed chip strap crossings |
+| `make picture`, `make picture-units` | `runs/routed.png` from the ECO database; `runs/units.png`, cells coloured by unit, from the database before the ECO |
+| `make clock-report-routed`, `make broadcast-fanout`, `make current-density`, `make stage-slack`, `make clone-listing`, `make lef-check` | the own checks, one at a time |
 | `CLOCK_TRUNK=1` | builds the planned clock trunk in place of the stock tree (not the default, see runs/07-clock-trunk.rst) |
 
 `.ci/run` installs pytest and calls `make ci`.
