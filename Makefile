@@ -60,6 +60,42 @@ check-floorplan-bad:
 		test $$? -eq 1
 	grep "has orientation R90" $(WORK_HOME)/floorplan_bad.log
 
+# A spare left in the scan group must break the chain count.
+check-floorplan-spares-bad:
+	mkdir -p $(WORK_HOME)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk --only scan --spare-pattern '' \
+		--odb $(PLACED) > $(WORK_HOME)/floorplan_spares_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL  scan: the chains hold .* of .* scan flops" $(WORK_HOME)/floorplan_spares_bad.log
+
+# spare cells
+SPARE_DB = $(SIGNED)
+
+.PHONY: check-spares check-spares-bad scan-shift-spares-bad check-floorplan-spares-bad spare-listing
+
+check-spares:
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SPARE_DB) --config flow/config.mk
+
+# The bad database has every other column of groups removed, one spare gate free of dont_touch and one
+# spare flop off the clock.
+check-spares-bad:
+	mkdir -p $(WORK_HOME)
+	SPARES_GOOD=$(PLACED) SPARES_BAD=$(WORK_HOME)/spares_bad.odb openroad -no_splash -exit \
+		tests/cases/spares_bad/thin_out.tcl > $(WORK_HOME)/spares_bad_write.log 2>&1
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(WORK_HOME)/spares_bad.odb --config flow/config.mk \
+		> $(WORK_HOME)/spares_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: .* lies .* um from the nearest spare group" $(WORK_HOME)/spares_bad.log
+	grep "FAIL: spare_x00y00_nand2_1_0 is not dont_touch" $(WORK_HOME)/spares_bad.log
+	grep "FAIL: spare_x00y00_flop_0/CLK is not on the core_clk tree" $(WORK_HOME)/spares_bad.log
+
+# Counted as scan flops, the spares must break the chain trace.
+scan-shift-spares-bad:
+	mkdir -p $(WORK_HOME)
+	scripts/run_scan_shift.sh --keep-spares $(PLACED) > $(WORK_HOME)/scan_shift_spares_bad.log 2>&1; test $$? -eq 1
+	grep "of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_spares_bad.log
+
+spare-listing:
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --listing $(VIEWS)/spare_listing.txt
+
 clock-report:
 	python3 scripts/clock_report.py --odb $(CLOCKED)
 
@@ -189,6 +225,7 @@ SIGNOFF_ARGS ?=
 
 signoff: eco
 	status=0; \
+	$(MAKE) --no-print-directory view-lef || status=1; \
 	signoff run signoff/modulation_engine.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/run_latency.sh || status=1; \
 	scripts/run_reset_x.sh || status=1; \
@@ -200,6 +237,7 @@ signoff: eco
 	$(MAKE) --no-print-directory broadcast-fanout FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory current-density FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory stage-slack || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	exit $$status
 
 # hand-off views
@@ -223,7 +261,12 @@ VIEW_OPENROAD = openroad -threads 4 -no_splash -exit
 # typical models give the late one.
 VIEW_EARLY_CORNERS = fast_1p32V_m40C
 
-.PHONY: view-files check-views check-views-bad
+.PHONY: view-files view-lef check-views check-views-bad
+
+# The sign-off compares this abstract with that of release 1.0, so make signoff writes it first.
+view-lef:
+	mkdir -p $(VIEWS)/check
+	VIEW_ODB=$(SIGNED) VIEW_LEF=$(VIEWS)/$(DESIGN).lef $(VIEW_OPENROAD) scripts/write_view_lef.tcl > $(VIEWS)/check/lef.log
 
 views: eco
 	$(MAKE) --no-print-directory view-files
@@ -231,7 +274,7 @@ views: eco
 view-files:
 	mkdir -p $(VIEWS)/check
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/
-	VIEW_ODB=$(SIGNED) VIEW_LEF=$(VIEWS)/$(DESIGN).lef $(VIEW_OPENROAD) scripts/write_view_lef.tcl > $(VIEWS)/check/lef.log
+	$(MAKE) --no-print-directory view-lef
 	for corner in $(VIEW_CORNERS); do \
 		cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
@@ -247,7 +290,7 @@ view-files:
 		--liberty $(VIEW_LIBERTY_$(corner)) --out $(VIEWS)/$(DESIGN)_$(corner).lib \
 		$(if $(filter $(corner),$(VIEW_EARLY_CORNERS)),--early) &&) true
 	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory clone-listing lef-check stage-slack VIEWS=$(VIEWS)
+	$(MAKE) --no-print-directory clone-listing lef-check stage-slack spare-listing VIEWS=$(VIEWS)
 	ls -l $(VIEWS)
 
 check-views:
@@ -298,6 +341,10 @@ picture-units:
 ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan-spares-bad
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(PLACED)
+	$(MAKE) --no-print-directory check-spares-bad
+	$(MAKE) --no-print-directory scan-shift-spares-bad
 	$(MAKE) --no-print-directory clock-report-bad
 	$(MAKE) --no-print-directory broadcast-fanout-bad
 	$(MAKE) --no-print-directory stage-slack-bad
@@ -305,3 +352,56 @@ ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory check-views-bad
 	$(MAKE) --no-print-directory drc-extra-bad
 	$(MAKE) --no-print-directory scan-shift
+
+# metal-only ECO trial
+# The trial's RTL, bench and document changes in eco/TRIAL are applied to a copy, which is synthesized
+# in a variant of its own. The patch is then built from free spares of the signed database, routed on
+# the metal and via layers, and judged by its own sign-off configuration. The release's files stay as
+# they are, so make rebuilds the start database unchanged.
+TRIAL = error_flag
+TRIAL_VARIANT = $(FLOW_VARIANT)_$(TRIAL)
+TRIAL_DIR = build/eco/$(TRIAL)
+TRIAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/$(TRIAL_VARIANT)
+TRIAL_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(TRIAL_VARIANT)
+TRIAL_PATCHES = $(sort $(wildcard eco/$(TRIAL)/*.patch))
+TRIAL_OUT = build/signoff/$(TRIAL)
+ORFS_TRIAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TRIAL_VARIANT)
+STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARE_GATES := $(shell sed -n 's/^export SPARE_GATES = //p' flow/config.mk)
+SPARE_FLOP := $(shell sed -n 's/^export SPARE_FLOP = //p' flow/config.mk)
+SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
+SPARE_FLOP_CELL = $(firstword $(subst :, ,$(SPARE_FLOP)))
+
+.PHONY: eco-trial eco-trial-copy eco-trial-synth eco-trial-patch eco-trial-signoff
+
+eco-trial-copy:
+	rm -rf $(TRIAL_DIR)/src
+	mkdir -p $(TRIAL_DIR)/src
+	cp -r rtl tb model doc tests design.json $(TRIAL_DIR)/src/
+	for patch in $(TRIAL_PATCHES); do patch -p1 -d $(TRIAL_DIR)/src < $$patch || exit 1; done
+	python3 scripts/eco_design.py --copy $(TRIAL_DIR)/src --out $(TRIAL_DIR)/design.json
+
+eco-trial-synth: eco-trial-copy
+	$(ORFS_TRIAL) synth VERILOG_FILES="$(addprefix $(CURDIR)/$(TRIAL_DIR)/src/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))"
+
+eco-trial-patch: eco-trial-synth
+	python3 scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(TRIAL_RESULTS)/1_2_yosys.v --top $(DESIGN) \
+		--liberty $(STDCELL_TYP) --kinds $(SPARE_KINDS) --flop $(SPARE_FLOP_CELL) --hold scan_enable=0 --hold test_mode=0 \
+		--work $(TRIAL_DIR)/patch --out $(TRIAL_DIR)/patch.json | tee $(TRIAL_DIR)/patch.log
+
+# The stage starts from the signed database and writes the flow's 6_1_fill files, from which the flow's
+# own final steps report the design and write its GDS.
+eco-trial: eco-trial-patch
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(SIGNED) $(TRIAL_RESULTS)/6_eco_input.odb
+	for name in 6_eco_input 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$name.sdc; done
+	$(ORFS_TRIAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
+		ECO_PATCH=$(CURDIR)/$(TRIAL_DIR)/patch.json
+	$(ORFS_TRIAL) do-6_report do-gds
+	python3 scripts/compare_wiring.py --start $(ECO_RESULTS)/6_final.def --eco $(TRIAL_RESULTS)/6_final.def \
+		--out $(TRIAL_DIR)/changed_nets.txt | tee $(TRIAL_DIR)/changed_nets.log
+	$(MAKE) --no-print-directory eco-trial-signoff
+
+eco-trial-signoff:
+	signoff run signoff/modulation_engine-$(TRIAL).toml $(SIGNOFF_ARGS) --out $(TRIAL_OUT)

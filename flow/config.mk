@@ -63,6 +63,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export SCAN_CHAINS = 8
 export CHANNEL_REGISTERS = u_crossover/u_complement/*
 
+# spare cells
+# Groups at a pitch of at most SPARE_PITCH, each with the gates, flops and diodes below (specification,
+# section Spare cells). Names start with spare_, which the scan and floorplan checks leave out.
+export SPARE_PITCH = 150
+export SPARE_GROUP_WIDTH = 40
+export SPARE_GATES = sg13g2_inv_1:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_mux2_1:1 sg13g2_xnor2_1:1 sg13g2_buf_4:1
+export SPARE_FLOP = sg13g2_sdfrbpq_1:2
+export SPARE_DIODE = sg13g2_antennanp:2
+export SPARE_TIE_FANOUT = 7
+export SPARE_PATTERN = spare_*
+
 # The sign-off run derates net delays by 5%, which the resizer does not, so it repairs slew and
 # capacitance with a margin.
 export SLEW_MARGIN = 15

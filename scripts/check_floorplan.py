@@ -5,6 +5,7 @@ Run with OpenROAD's interpreter: openroad -python -exit scripts/check_floorplan.
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -320,10 +321,15 @@ def sinks(net):
     return terms, ports
 
 
-def check_scan(report, block):
+def check_scan(report, block, spare_pattern):
     group = "scan"
-    scan_cells = {inst.getName(): inst for inst in block.getInsts()
-                  if inst.getMaster().findMTerm("SCD") and inst.getMaster().findMTerm("SCE")}
+    scan_type = [inst for inst in block.getInsts()
+                 if inst.getMaster().findMTerm("SCD") and inst.getMaster().findMTerm("SCE")]
+    # spare flops are of the scan type and on no chain
+    spares = {inst.getName() for inst in scan_type
+              if spare_pattern and fnmatch.fnmatchcase(inst.getName(), spare_pattern)}
+    scan_cells = {inst.getName(): inst for inst in scan_type if inst.getName() not in spares}
+    print(f"{len(spares)} spare flops matching {spare_pattern or 'no pattern'} left out of the scan group")
     latches = [inst for inst in block.getInsts() if inst.getMaster().getName() == LOCKUP]
     report.check(group, len(latches) == 1, f"{len(latches)} lockup latches, where one is expected")
     for inst in scan_cells.values():
@@ -396,6 +402,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--only", help="groups to check, with commas: layers, macros, keep-outs, "
                                        "utilization, pins, scan")
+    parser.add_argument("--spare-pattern", help="names of the spare cells, in place of the config's SPARE_PATTERN "
+                                                "(empty: none)")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -403,6 +411,7 @@ def main():
         if key not in settings:
             raise SystemExit(f"{args.config} does not set {key}")
     db, block = load(args)
+    spare_pattern = settings.get("SPARE_PATTERN", "") if args.spare_pattern is None else args.spare_pattern
 
     groups = {
         "layers": lambda report: check_layers(report, db, block, settings),
@@ -410,7 +419,7 @@ def main():
         "keep-outs": lambda report: check_keepouts(report, block, settings),
         "utilization": lambda report: check_utilization(report, block),
         "pins": lambda report: check_pins(report, block),
-        "scan": lambda report: check_scan(report, block),
+        "scan": lambda report: check_scan(report, block, spare_pattern),
     }
     chosen = args.only.split(",") if args.only else list(groups)
     unknown = [name for name in chosen if name not in groups]

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# usage: scripts/run_scan_shift.sh [--scan-enable-low] [--expect CHAIN=LENGTH] [database.odb]
+# usage: scripts/run_scan_shift.sh [--scan-enable-low] [--expect CHAIN=LENGTH] [--keep-spares] [database.odb]
 #   --scan-enable-low  shifts with scan_enable low, so every chain must fail
 #   --expect           replaces the traced length of one chain, so that chain must fail
+#   --keep-spares      counts the spare flops as scan flops, so the chain trace must fail
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 db=build/flow/results/ihp-sg13g2/modulation_engine/base/3_3_place_gp.odb
 plusargs=()
+spare_pattern='spare_*'
 declare -A override
 while [ $# -gt 0 ]; do
   case $1 in
@@ -16,6 +18,7 @@ while [ $# -gt 0 ]; do
       [[ ${2:-} =~ ^([0-9]+)=([0-9]+)$ ]] || { echo "SCAN FAIL --expect needs CHAIN=LENGTH"; exit 2; }
       override[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
       shift ;;
+    --keep-spares) spare_pattern= ;;
     -*) echo "SCAN FAIL unknown option $1"; exit 2 ;;
     *) db=$1 ;;
   esac
@@ -36,8 +39,9 @@ rm -rf $out/modulation_engine.v $out/chains.txt $out/cell_check_run.log $out/run
 mkdir -p $out
 
 # netlist and chain trace
-SCAN_DB=$db SCAN_DIR=$out openroad -no_splash -exit tests/scan_shift/write_netlist.tcl > $out/netlist.log 2>&1 \
+SCAN_DB=$db SCAN_DIR=$out SCAN_SPARE_PATTERN=$spare_pattern openroad -no_splash -exit tests/scan_shift/write_netlist.tcl > $out/netlist.log 2>&1 \
   || { cat $out/netlist.log; echo "SCAN FAIL netlist or chain trace"; exit 1; }
+grep "spare flops left out" $out/netlist.log
 cat $out/chains.txt
 
 # expected lengths from the trace

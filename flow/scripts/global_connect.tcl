@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Buffers that the timing-driven placer adds take their supplies from the rules stored with the grid.
 global_connect
 

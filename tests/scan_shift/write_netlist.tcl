@@ -37,10 +37,19 @@ proc driven_net {inst pin} {
 }
 
 # chains from scan_in to scan_out
+# Spare flops are of the scan type but on no chain, so they are left out by name and counted.
+set spare_pattern $::env(SCAN_SPARE_PATTERN)
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop [$inst getMaster]]} { incr scan_flops }
+  if {![is_scan_flop [$inst getMaster]]} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
+puts "$spare_flops spare flops left out of the chains"
 
 set chain_file [open $::env(SCAN_DIR)/chains.txt w]
 puts $chain_file "chain length latches ahead_of_latch first last"

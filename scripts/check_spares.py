@@ -1,0 +1,214 @@
+"""Spare cell groups of a placed or final modulation_engine: mix, spread, area, ties and clock.
+
+Run with OpenROAD's interpreter: openroad -python -exit scripts/check_spares.py ARGS
+"""
+
+import argparse
+import collections
+import math
+import os
+import re
+import sys
+
+import odb
+
+GROUP = re.compile(r"^(spare_x\d+y\d+)_")
+FILL = re.compile(r"^sg13g2_(fill|decap)_")
+MAX_DISTANCE_UM = 110.0
+MAX_NEIGHBOUR_UM = 150.0
+AREA_PERCENT = (1.0, 3.0)
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+CLOCK_THROUGH = {"A", "CLK"}
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def counts(entries):
+    mix = collections.Counter()
+    for entry in entries.split():
+        master, count = entry.split(":")
+        mix[master] += int(count)
+    return mix
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_root(iterm):
+    """The port behind a clock pin, through the tree's buffers, inverters and clock gates."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inputs = [term for term in source.getInst().getITerms()
+                  if term.isInputSignal() and term.getMTerm().getName() in CLOCK_THROUGH]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--listing", help="write the spare listing to this file")
+    args = parser.parse_args()
+
+    settings = read_config(args.config)
+    for key in ("SPARE_GATES", "SPARE_FLOP", "SPARE_DIODE", "SPARE_TIE_FANOUT"):
+        if key not in settings:
+            raise SystemExit(f"FAIL: {args.config} does not set {key}")
+    gates = counts(settings["SPARE_GATES"])
+    flops = counts(settings["SPARE_FLOP"])
+    diodes = counts(settings["SPARE_DIODE"])
+    tie_fanout = int(settings["SPARE_TIE_FANOUT"])
+
+    if not os.path.isfile(args.odb):
+        raise SystemExit(f"FAIL: no database {args.odb}")
+    db = odb.read_db(odb.dbDatabase.create(), args.odb)
+    if db is None or db.getChip() is None or db.getChip().getBlock() is None:
+        raise SystemExit(f"FAIL: {args.odb} holds no design")
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+
+    failures = []
+    groups = collections.defaultdict(list)
+    cells = []
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or FILL.match(master.getName()):
+            continue
+        cell_area += master.getWidth() * master.getHeight() / unit / unit
+        match = GROUP.match(inst.getName())
+        if match:
+            groups[match.group(1)].append(inst)
+        elif inst.getName().startswith("spare_"):
+            failures.append(f"{inst.getName()} is named as a spare but belongs to no group")
+        else:
+            cells.append(inst)
+    if not groups:
+        raise SystemExit(f"FAIL: no spare group in {args.odb}")
+
+    # mix, ties, dont_touch and clock, group by group
+    wanted = gates + flops + diodes
+    spare_area = 0.0
+    for name, members in sorted(groups.items()):
+        kinds = collections.Counter(inst.getMaster().getName() for inst in members)
+        for master, count in sorted(wanted.items()):
+            if kinds[master] != count:
+                failures.append(f"{name} holds {kinds[master]} {master}, where the mix gives {count}")
+        spare_area += sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members) / unit / unit
+        for inst in members:
+            master = inst.getMaster().getName()
+            is_flop = master in flops
+            if inst.isDoNotTouch() == is_flop:
+                failures.append(f"{inst.getName()} is {'' if is_flop else 'not '}dont_touch")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if iterm.isOutputSignal():
+                    if master in TIES:
+                        loads = [term for term in net.getITerms() if term != iterm] if net else []
+                        if not loads or len(loads) > tie_fanout:
+                            failures.append(f"{inst.getName()} ties {len(loads)} pins")
+                    elif net is not None and len(net.getITerms()) > 1:
+                        failures.append(f"{inst.getName()}/{pin} drives {net.getName()}")
+                    continue
+                if is_flop and pin == "CLK":
+                    if net is None or clock_root(iterm) != "core_clk":
+                        failures.append(f"{inst.getName()}/CLK is not on the core_clk tree")
+                    continue
+                if master == "sg13g2_antennanp":
+                    continue
+                source = driver(net) if net else None
+                tie = source.getInst() if source else None
+                if tie is None or tie.getMaster().getName() not in TIES or not tie.getName().startswith(name + "_"):
+                    failures.append(f"{inst.getName()}/{pin} is not tied in its group")
+                elif is_flop and (pin == "RESET_B") != (tie.getMaster().getName() == "sg13g2_tiehi"):
+                    failures.append(f"{inst.getName()}/{pin} is tied to the wrong level")
+
+    # spread
+    points = {name: [centre(inst) for inst in members] for name, members in groups.items()}
+    places = {name: (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+              for name, spots in points.items()}
+    farthest, farthest_cell = 0.0, None
+    for inst in cells:
+        x, y = centre(inst)
+        distance = min(math.hypot(x - gx, y - gy) for gx, gy in places.values()) / unit
+        if distance > farthest:
+            farthest, farthest_cell = distance, inst
+    if farthest > MAX_DISTANCE_UM:
+        failures.append(f"{farthest_cell.getName()} lies {farthest:.1f} um from the nearest spare group "
+                        f"(at most {MAX_DISTANCE_UM:g})")
+    neighbour = 0.0
+    for name, (x, y) in places.items():
+        others = [math.hypot(x - ox, y - oy) / unit for other, (ox, oy) in places.items() if other != name]
+        nearest = min(others) if others else math.inf
+        neighbour = max(neighbour, nearest)
+        if nearest > MAX_NEIGHBOUR_UM:
+            failures.append(f"{name} lies {nearest:.1f} um from its nearest group (at most {MAX_NEIGHBOUR_UM:g})")
+
+    # area
+    percent = 100.0 * spare_area / cell_area
+    if not AREA_PERCENT[0] <= percent <= AREA_PERCENT[1]:
+        failures.append(f"spare area {spare_area:.0f} um2 is {percent:.2f}% of the standard-cell area "
+                        f"({AREA_PERCENT[0]:g} to {AREA_PERCENT[1]:g}%)")
+
+    total = sum(len(members) for members in groups.values())
+    print(f"{len(groups)} spare groups, {total} cells, {spare_area:.0f} um2, {percent:.2f}% of "
+          f"{cell_area:.0f} um2 of standard cells (fill left out)")
+    print(f"farthest cell from a group: {farthest:.1f} um ({farthest_cell.getName() if farthest_cell else '-'}); "
+          f"largest distance between neighbouring groups: {neighbour:.1f} um")
+
+    if args.listing:
+        by_kind = collections.Counter()
+        with open(args.listing, "w") as listing:
+            listing.write(f"# spare cells of {args.odb}, written by scripts/check_spares.py\n")
+            listing.write("cell kind group x_um y_um\n")
+            for name, members in sorted(groups.items()):
+                for inst in sorted(members, key=lambda inst: inst.getName()):
+                    x, y = inst.getLocation()
+                    kind = inst.getMaster().getName()
+                    by_kind[kind] += 1
+                    listing.write(f"{inst.getName()} {kind} {name} {x / unit:.2f} {y / unit:.2f}\n")
+            listing.write("\nkind count\n")
+            for kind, count in sorted(by_kind.items()):
+                listing.write(f"{kind} {count}\n")
+            listing.write(f"total {total}\n")
+
+    for message in failures[:40]:
+        print(f"FAIL: {message}")
+    if len(failures) > 40:
+        print(f"FAIL: {len(failures) - 40} more")
+    print(f"spare check: {'FAILED' if failures else 'passed'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
