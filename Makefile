@@ -345,6 +345,7 @@ ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory check-spares SPARE_DB=$(PLACED)
 	$(MAKE) --no-print-directory check-spares-bad
 	$(MAKE) --no-print-directory scan-shift-spares-bad
+	$(MAKE) --no-print-directory eco-patch-cases
 	$(MAKE) --no-print-directory clock-report-bad
 	$(MAKE) --no-print-directory broadcast-fanout-bad
 	$(MAKE) --no-print-directory stage-slack-bad
@@ -405,3 +406,9 @@ eco-trial: eco-trial-patch
 
 eco-trial-signoff:
 	signoff run signoff/modulation_engine-$(TRIAL).toml $(SIGNOFF_ARGS) --out $(TRIAL_OUT)
+
+# The patch program's small cases: a good change that must be proved, and three bad ones that must fail.
+.PHONY: eco-patch-cases
+eco-patch-cases:
+	mkdir -p $(WORK_HOME)/eco_patch_cases
+	WORK=$(WORK_HOME)/eco_patch_cases bash tests/cases/eco_patch/run_cases.sh

@@ -1,0 +1,328 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_input.odb 6_eco_input.sdc
+package require json
+set block [ord::get_db_block]
+set patch [json::json2dict [read [open $::env(ECO_PATCH)]]]
+set report [open $::env(REPORTS_DIR)/6_spare_eco.rpt w]
+
+# free spares by kind
+# A spare is free while every input is still on a tie of its group and no output drives a net.
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {$pin ne "CLK"} {
+      if {$net eq "NULL" || ![string match spare_* [$net getName]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PATTERN) [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master]} continue
+  if {[spare_free $inst]} {
+    dict lappend free $master $inst
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_named {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 971 "patch net $name is not in the database" }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# patch elements
+# Each gate and register of the patch is one element. Its known neighbours are the drivers of the
+# database nets it reads and the instances whose pins it feeds.
+set elements {}
+set kinds [dict create]
+set reads [dict create]
+foreach gate [dict get $patch gates] {
+  set id [dict get $gate id]
+  lappend elements $id
+  dict set kinds $id [dict get $gate cell]
+  dict set reads $id [dict get $gate pins]
+}
+foreach register [dict get $patch registers] {
+  set id [dict get $register name]
+  lappend elements $id
+  dict set kinds $id [dict get $register cell]
+  dict set reads $id [dict get $register pins]
+}
+
+set neighbours [dict create]
+foreach id $elements {
+  dict set neighbours $id {}
+}
+proc add_neighbour {id source} {
+  upvar neighbours neighbours
+  if {[dict exists $source net]} {
+    set driver [net_driver [net_named [dict get $source net]]]
+    if {$driver ne ""} { dict lappend neighbours $id [list inst $driver] }
+  } elseif {[dict exists $source gate]} {
+    dict lappend neighbours $id [list element [dict get $source gate]]
+  } elseif {[dict exists $source register]} {
+    dict lappend neighbours $id [list element [dict get $source register]]
+  }
+}
+dict for {id pins} $reads {
+  dict for {pin source} $pins {
+    add_neighbour $id $source
+    foreach key {gate register} {
+      if {[dict exists $source $key]} {
+        dict lappend neighbours [dict get $source $key] [list element $id]
+      }
+    }
+  }
+}
+foreach endpoint [dict get $patch endpoints] {
+  set inst [$block findInst [dict get $endpoint instance]]
+  if {$inst eq "NULL"} { utl::error FLW 972 "patch endpoint [dict get $endpoint instance] is not in the database" }
+  set source [dict get $endpoint from]
+  foreach key {gate register} {
+    if {[dict exists $source $key]} {
+      dict lappend neighbours [dict get $source $key] [list inst $inst]
+    }
+  }
+}
+
+# spare choice
+# Elements next to known instances go first, each to the free spare of its kind nearest the mean of
+# its placed neighbours, so that the chain of a cone stays short.
+set placed [dict create]
+proc element_target {id} {
+  upvar neighbours neighbours placed placed
+  set xs {}
+  set ys {}
+  foreach neighbour [dict get $neighbours $id] {
+    lassign $neighbour kind object
+    if {$kind eq "element"} {
+      if {![dict exists $placed $object]} continue
+      set object [dict get $placed $object]
+    }
+    lassign [centre $object] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq ""} { return {} }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set remaining $elements
+while {[llength $remaining]} {
+  set chosen ""
+  foreach id $remaining {
+    set target [element_target $id]
+    if {$target ne ""} {
+      set chosen $id
+      break
+    }
+  }
+  if {$chosen eq ""} { utl::error FLW 973 "patch elements [join $remaining] have no placed neighbour" }
+  set remaining [lsearch -all -inline -not -exact $remaining $chosen]
+  set kind [dict get $kinds $chosen]
+  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+    utl::error FLW 974 "no free spare $kind for patch element $chosen"
+  }
+  lassign $target tx ty
+  set best ""
+  foreach inst [dict get $free $kind] {
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $tx, $y - $ty)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  dict set placed $chosen $best
+}
+
+# rewiring
+# The router needs the incremental state before any connection changes, so that it reroutes
+# exactly the nets that the edits touch.
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -start_incremental
+
+set touched [dict create]
+proc touch {net} {
+  upvar touched touched
+  if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+
+proc release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+  }
+}
+
+proc attach {iterm net} {
+  upvar touched touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+    if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0 && [string match spare_* [$old getName]]} {
+      foreach other [$old getITerms] { $other disconnect }
+      odb::dbNet_destroy $old
+      dict unset touched [$old getName]
+    }
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# output nets first, so that any source can be found
+set outputs [dict create]
+foreach gate [dict get $patch gates] {
+  set id [dict get $gate id]
+  set inst [dict get $placed $id]
+  release $inst
+  set net [odb::dbNet_create $block "eco_${id}_net"]
+  [$inst findITerm [dict get $gate output]] connect $net
+  dict set outputs $id $net
+  touch $net
+}
+set register_index 0
+foreach register [dict get $patch registers] {
+  set id [dict get $register name]
+  set inst [dict get $placed $id]
+  release $inst
+  set net [odb::dbNet_create $block "eco_register_${register_index}_q"]
+  incr register_index
+  [$inst findITerm Q] connect $net
+  dict set outputs $id $net
+  touch $net
+}
+
+proc source_net {source} {
+  upvar outputs outputs
+  if {[dict exists $source net]} { return [net_named [dict get $source net]] }
+  if {[dict exists $source gate]} { return [dict get $outputs [dict get $source gate]] }
+  if {[dict exists $source register]} { return [dict get $outputs [dict get $source register]] }
+  utl::error FLW 975 "patch source $source is not supported"
+}
+
+dict for {id pins} $reads {
+  set inst [dict get $placed $id]
+  dict for {pin source} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 976 "[$inst getName] has no pin $pin" }
+    attach $iterm [source_net $source]
+  }
+}
+
+# A new register keeps the clock of its spare, which the tree already balances, and it must sit on
+# the same clock as the patch asks for.
+foreach register [dict get $patch registers] {
+  set inst [dict get $placed [dict get $register name]]
+  set clock [[$inst findITerm CLK] getNet]
+  puts $report "register [dict get $register name] on [$inst getName], clock net [$clock getName]"
+}
+
+foreach endpoint [dict get $patch endpoints] {
+  set inst [$block findInst [dict get $endpoint instance]]
+  set iterm [$inst findITerm [dict get $endpoint pin]]
+  attach $iterm [source_net [dict get $endpoint from]]
+}
+
+# spares used
+puts $report "element kind spare x_um y_um loads_um"
+foreach id $elements {
+  set inst [dict get $placed $id]
+  lassign [centre $inst] x y
+  set far 0
+  set net [dict get $outputs $id]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centre [$iterm getInst]] lx ly
+    set far [expr {max($far, hypot($lx - $x, $ly - $y))}]
+  }
+  puts $report [format "%s %s %s %.2f %.2f %.1f" $id [dict get $kinds $id] [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {round($far)}]]]
+}
+
+# endpoints of the changed logic, for timing
+set pins [open $::env(REPORTS_DIR)/6_spare_eco_pins.txt w]
+foreach endpoint [dict get $patch endpoints] {
+  puts $pins "[dict get $endpoint instance]/[dict get $endpoint pin]"
+}
+foreach register [dict get $patch registers] {
+  set inst [dict get $placed [dict get $register name]]
+  dict for {pin source} [dict get $register pins] {
+    puts $pins "[$inst getName]/$pin"
+  }
+}
+close $pins
+
+# routing
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 977 "[llength $elements] spares used, [dict size $touched] nets rewired"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# antennas
+# No diode is placed here. A net that check_antennas flags takes a free spare diode, the one nearest
+# the net's driver, and is routed again.
+set diodes [dict get $free [lindex [split $::env(SPARE_DIODE) :] 0]]
+for {set round 1} {$round <= 3} {incr round} {
+  set flagged {}
+  foreach net [dict values $touched] {
+    if {[check_antennas -net [$net getName]]} { lappend flagged $net }
+  }
+  if {$flagged eq ""} break
+  global_route -start_incremental
+  foreach net $flagged {
+    set driver [net_driver $net]
+    lassign [centre $driver] dx dy
+    set best ""
+    foreach diode $diodes {
+      lassign [centre $diode] x y
+      set distance [expr {hypot($x - $dx, $y - $dy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $diode
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { utl::error FLW 978 "no free spare diode for [$net getName]" }
+    set diodes [lsearch -all -inline -not -exact $diodes $best]
+    release $best
+    [$best findITerm A] connect $net
+    puts $report "diode [$best getName] on [$net getName]"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_spare_eco_antennas.log
+check_placement
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
