@@ -6,7 +6,8 @@ set patch [json::json2dict [read [open $::env(ECO_PATCH)]]]
 set report [open $::env(REPORTS_DIR)/6_spare_eco.rpt w]
 
 # free spares by kind
-# A spare is free while every input is still on a tie of its group and no output drives a net.
+# A spare is free while no output drives a net and every input is still on a tie of its group, or
+# open for a diode.
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -14,8 +15,10 @@ proc spare_free {inst} {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL"} { return 0 }
-    } elseif {$pin ne "CLK"} {
-      if {$net eq "NULL" || ![string match spare_* [$net getName]]} { return 0 }
+    } elseif {$net eq "NULL"} {
+      if {[[$inst getMaster] getName] ne [lindex [split $::env(SPARE_DIODE) :] 0]} { return 0 }
+    } elseif {$pin ne "CLK" && ![string match spare_* [$net getName]]} {
+      return 0
     }
   }
   return 1
@@ -36,10 +39,23 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The database keeps bus brackets escaped in names that the netlist writes plain.
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
 proc net_named {name} {
-  set net [[ord::get_db_block] findNet $name]
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [db_name $name]] }
   if {$net eq "NULL"} { utl::error FLW 971 "patch net $name is not in the database" }
   return $net
+}
+
+proc inst_named {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [db_name $name]] }
+  if {$inst eq "NULL"} { utl::error FLW 972 "patch instance $name is not in the database" }
+  return $inst
 }
 
 proc net_driver {net} {
@@ -94,8 +110,7 @@ dict for {id pins} $reads {
   }
 }
 foreach endpoint [dict get $patch endpoints] {
-  set inst [$block findInst [dict get $endpoint instance]]
-  if {$inst eq "NULL"} { utl::error FLW 972 "patch endpoint [dict get $endpoint instance] is not in the database" }
+  set inst [inst_named [dict get $endpoint instance]]
   set source [dict get $endpoint from]
   foreach key {gate register} {
     if {[dict exists $source $key]} {
@@ -105,39 +120,46 @@ foreach endpoint [dict get $patch endpoints] {
 }
 
 # spare choice
-# Elements next to known instances go first, each to the free spare of its kind nearest the mean of
-# its placed neighbours, so that the chain of a cone stays short.
-set placed [dict create]
-proc element_target {id} {
-  upvar neighbours neighbours placed placed
-  set xs {}
-  set ys {}
-  foreach neighbour [dict get $neighbours $id] {
-    lassign $neighbour kind object
-    if {$kind eq "element"} {
-      if {![dict exists $placed $object]} continue
-      set object [dict get $placed $object]
-    }
-    lassign [centre $object] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {$xs eq ""} { return {} }
+# Each element is first given the place that balances its neighbours, the database instances it reads
+# or feeds staying where they are, by repeated averaging. Elements then take, in turn, the free spare
+# of their kind nearest that place, so that a cone stays together between its inputs and its loads.
+proc mean_place {places} {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-set remaining $elements
-while {[llength $remaining]} {
-  set chosen ""
-  foreach id $remaining {
-    set target [element_target $id]
-    if {$target ne ""} {
-      set chosen $id
-      break
-    }
+set fixed [dict create]
+set all_fixed {}
+foreach id $elements {
+  set places {}
+  foreach neighbour [dict get $neighbours $id] {
+    lassign $neighbour kind object
+    if {$kind eq "inst"} { lappend places [centre $object] }
   }
-  if {$chosen eq ""} { utl::error FLW 973 "patch elements [join $remaining] have no placed neighbour" }
-  set remaining [lsearch -all -inline -not -exact $remaining $chosen]
+  dict set fixed $id $places
+  lappend all_fixed {*}$places
+}
+if {$all_fixed eq ""} { utl::error FLW 973 "the patch has no database neighbour" }
+set estimate [dict create]
+foreach id $elements {
+  set places [dict get $fixed $id]
+  dict set estimate $id [mean_place [expr {$places eq "" ? $all_fixed : $places}]]
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach id $elements {
+    set places {}
+    foreach neighbour [dict get $neighbours $id] {
+      lassign $neighbour kind object
+      lappend places [expr {$kind eq "inst" ? [centre $object] : [dict get $estimate $object]}]
+    }
+    dict set estimate $id [mean_place $places]
+  }
+}
+
+set placed [dict create]
+foreach chosen $elements {
+  set target [dict get $estimate $chosen]
   set kind [dict get $kinds $chosen]
   if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
     utl::error FLW 974 "no free spare $kind for patch element $chosen"
@@ -242,7 +264,7 @@ foreach register [dict get $patch registers] {
 }
 
 foreach endpoint [dict get $patch endpoints] {
-  set inst [$block findInst [dict get $endpoint instance]]
+  set inst [inst_named [dict get $endpoint instance]]
   set iterm [$inst findITerm [dict get $endpoint pin]]
   attach $iterm [source_net [dict get $endpoint from]]
 }
@@ -266,7 +288,7 @@ foreach id $elements {
 # endpoints of the changed logic, for timing
 set pins [open $::env(REPORTS_DIR)/6_spare_eco_pins.txt w]
 foreach endpoint [dict get $patch endpoints] {
-  puts $pins "[dict get $endpoint instance]/[dict get $endpoint pin]"
+  puts $pins "[[inst_named [dict get $endpoint instance]] getName]/[dict get $endpoint pin]"
 }
 foreach register [dict get $patch registers] {
   set inst [dict get $placed [dict get $register name]]
@@ -282,6 +304,23 @@ foreach net [dict values $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 977 "[llength $elements] spares used, [dict size $touched] nets rewired"
+
+# The SRAM pins lie off the routing grid, and the router reads its own jogs to them back as
+# non-orthogonal wires (DRT-1010), so every SRAM net is routed again, in metal alone.
+set sram_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr sram_nets
+    }
+  }
+}
+utl::info FLW 979 "$sram_nets SRAM nets routed again"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -droute_end_iter 64 -verbose 1]
