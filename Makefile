@@ -412,3 +412,14 @@ eco-trial-signoff:
 eco-patch-cases:
 	mkdir -p $(WORK_HOME)/eco_patch_cases
 	WORK=$(WORK_HOME)/eco_patch_cases bash tests/cases/eco_patch/run_cases.sh
+
+# Setup and hold at each endpoint of the trial's changed logic, one corner a session, with the trial
+# sign-off's extraction.
+.PHONY: eco-trial-timing
+eco-trial-timing:
+	rm -f $(TRIAL_DIR)/timing.txt
+	$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(TRIAL_RESULTS)/6_final.odb ECO_SDC=flow/constraints/func.sdc ECO_MODE=func \
+		ECO_CORNER=$(corner) ECO_SPEF=$(TRIAL_OUT)/parasitics/$(corner).spef ECO_PINS=$(TRIAL_REPORTS)/6_spare_eco_pins.txt \
+		ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" openroad -no_splash -exit scripts/eco_timing.tcl \
+		| grep "^$(corner) " >> $(TRIAL_DIR)/timing.txt &&) true
+	cat $(TRIAL_DIR)/timing.txt

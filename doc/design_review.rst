@@ -102,3 +102,44 @@ The architecture plan was reviewed against the statement of work before design w
      - moderate
      - The synchronized fabric reset leaves the block as ``fabric_rst_out_n``, and the AHB master is held in reset by it.
      - bench ``resets`` (access in the first cycle after ``fabric_rst_out_n`` rises)
+
+Spare cells and the metal-only ECO stage
+----------------------------------------
+
+The plan for release 1.1, spare cells and a metal-only ECO stage, had a reading of its own, hunting steps that fail in practice with this flow and kit or that a chip team would reject. The five faults below were fixed in the plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flops with a tied clock are listed by ``check_setup -no_clock`` in the placement report, which fails CI's flow check. Taking one onto a leaf in an ECO adds a ninth sink to a leaf built for eight, over the fanout limit, and a relief buffer would change the base layers.
+     - serious
+     - Spare flops are on ``core_clk`` before the tree is built, free of dont_touch, so the tree clusters and balances them. Their data and reset inputs are tied. An ECO rewires only data, output and reset.
+     - CI's placement check with the spares in, the spare check (every spare flop on the ``core_clk`` tree), the clocks and electrical checks of the release sign-off (runs/16-spare-release.rst), and the trial's new register on its own spare's clock (runs/17-metal-eco-trial.rst)
+   * - E2
+     - Spare flops of the scan type are counted by the scan shift netlist writer and by the floorplan script's scan group, so both fail on the signed database.
+     - serious
+     - Spares carry a name pattern. Both scripts leave out exactly those names and print their count. The integration notes say that a register taken from a spare is outside the chains.
+     - ``scripts/run_scan_shift.sh`` and ``make check-floorplan`` on the 1.1 database, and ``make scan-shift-spares-bad`` and ``make check-floorplan-spares-bad``, which fail with the spares counted
+   * - E3
+     - Nets rebuilt from spares up to 110 um away can break antenna rules. Antenna repair inserts and legalizes diodes, and the closing ECO removes and replaces fill, so the trial fails either antenna or frozen base layers.
+     - serious
+     - Every group holds two antenna diode cells. The metal-only stage connects a spare diode to any net that check_antennas flags, and runs no antenna repair, placement or fill step.
+     - the trial's antenna, frozen and DRC checks (runs/17-metal-eco-trial.rst)
+   * - E4
+     - Signals route from Metal2, so a tie is not cut in Metal1 alone. The detailed router on a routed database also moves neighbouring wires, so a list of touched nets under-reports what the GDS changed.
+     - moderate
+     - Ties are cut in the metal and via layers. The stage reports every net whose wiring changed by comparing the ECO database with its start, beside the frozen check's nets_rerouted figure.
+     - the trial's run record, with both counts (runs/17-metal-eco-trial.rst)
+   * - E5
+     - A trial patch that keeps the function changes no register's next state, so the stage finds nothing, and the trial passes trivially or cannot be aimed.
+     - serious
+     - The trial is a small real change to one control register's next state, STATUS.ERROR_SEEN, with its RTL and bench changes in the eco/ patch. It is not released.
+     - the trial's full sign-off with the patched bench (runs/17-metal-eco-trial.rst)
+

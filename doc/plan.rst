@@ -516,3 +516,51 @@ The tree is the stock builder's, with leaf clusters of at most 8 and buffers eve
 The complement registers load only the delay line's pair registers in the channel between the delay SRAMs, while their inputs come from the crossover above the pair. They are held at the channel's open end through global placement, one to a row, because placed inside the channel their inputs would have to be routed round the upper SRAM.
 
 Signals route on Metal1 to Metal5. The power grid uses the Metal1 rails, vertical TopMetal1 stripes over the whole core, and horizontal Metal5 stripes only in macro grids over the SRAMs, where they cross each SRAM's Metal4 supply pins. TopMetal2 stays free for the chip. Static IR drop must stay within 3% on each rail.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the macro carries spare cells, so that a fault found in the chip's verification or on silicon can be mended in the metal and via layers alone. They stand in groups on a regular grid over the rows. The core is divided into 10 by 8 squares of 147.4 by 141.75 um, under the pitch of 150 um that keeps every standard cell within about 110 um of a group, and each square gets one group at the place nearest its centre where three rows are free over 40 um. A square whose centre falls in an SRAM or its 10 um keep-out has its group moved into the channel or beside the macro, and a square with no such room has none. Ten squares lie wholly under SRAMs, so 70 groups are placed.
+
+Every group holds the same mix, chosen from the cell usage of the release 1.0 netlist and from what a typical fix needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use in 1.0
+     - Reason
+   * - 2 ``sg13g2_inv_1``
+     - 4,510
+     - polarity of any term, and a delay pair where a new path is short
+   * - 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+     - 7,790 and 4,612
+     - the commonest gates of the netlist, and enough to build any function of a few inputs
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 3,406 and 2,182
+     - an added term of an enable, a set or a clear in one cell
+   * - ``sg13g2_mux2_1``
+     - 191
+     - a changed select, or a hold multiplexer of a new register
+   * - ``sg13g2_xnor2_1``
+     - 4,678
+     - a comparison or a changed polarity of a count
+   * - ``sg13g2_buf_4``
+     - 147
+     - a long new net, or a load moved off a driver at its fanout limit
+   * - 2 ``sg13g2_sdfrbpq_1``
+     - 4,272 scan flops with reset, of both drives
+     - new state, of the kind every register of the design uses
+   * - 2 ``sg13g2_antennanp``
+     - 467 (SRAM nets)
+     - a rebuilt net that breaks an antenna rule, without new diffusion
+   * - 4 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+     -
+     - the ties of the group, 7 pins each at most
+
+Spare cells are named ``spare_xCCyRR_KIND_N`` after the column and row of their square. They are inserted after global placement and legalized with the other cells before the tree is built. Every gate input and the data, scan data and scan enable pins of the flops are tied low through the group's ties, and the flops' resets are tied high. Gates, ties and diodes are dont_touch. The flops are left free of dont_touch and hang on ``core_clk`` before the tree is built, so that the tree clusters and balances them as sinks and a fix never adds a load to a leaf. A fix rewires only data, output and reset pins. The spare flops are of the scan type but stand outside the chains, whose lengths are those of 1.0, and a register made from one is not scanned.
+
+The 70 groups hold 1,400 cells and 19,559 um2, 2.6% of the standard-cell area of the final database, within the 1 to 3% planned. ``scripts/check_spares.py`` measures the mix, ties, clock, spread and area on the signed database.
+
+The metal-only ECO procedure that uses them is given in the integration notes, section Metal-only changes.
+

@@ -209,6 +209,15 @@ Own checks
    * - ``scripts/count_markers.py``
      - no marker of the kit's extra DRC rules (``make drc-extra``), and a report that reads to its end
      - a report with one Metal1 spacing marker (``make drc-extra-bad``)
+   * - ``scripts/check_spares.py``
+     - every spare group holds the planned mix, gates, ties and diodes are dont_touch and the flops are not, every spare input is tied in its own group at the right level, every spare flop is on the ``core_clk`` tree, no standard cell lies more than 110 um from a group, no group more than 150 um from its nearest neighbour, and spare area is 1 to 3% of the standard-cell area (fill left out). It also writes the spare listing of the views
+     - the placed database with every other column of groups removed, one spare gate free of dont_touch and one spare flop off the clock (``make check-spares-bad``)
+   * - ``scripts/check_floorplan.py``, scan group, and ``scripts/run_scan_shift.sh``
+     - both leave the spare flops out of the scan flops by name and print their count, and then hold every other scan flop to a chain
+     - the same databases with the spares counted (``make check-floorplan-spares-bad``, ``make scan-shift-spares-bad``)
+   * - ``scripts/eco_patch.py``
+     - the changed endpoints between a signed netlist and a resynthesized one, decided by structure or proved with z3, and a patch of spare kinds whose cut points and result are proved equal to the new netlist before it is written
+     - three small cases (``make eco-patch-cases``): a new signal from a port the old design lacks, a register moved to another clock, and a found patch with one cut point moved to a wrong net before the final proof
 
 Not checked
 -----------

@@ -23,8 +23,12 @@ foreach name $names {
       puts [format "%s %s %s none" $::env(ECO_CORNER) $check $name]
       continue
     }
-    set path [lindex $paths 0]
-    puts [format "%s %s %s %.3f from %s" $::env(ECO_CORNER) $check $name \
-      [sta::time_sta_ui [$path slack]] [get_full_name [[$path path] pin]]]
+    # the path objects do not outlive the next search, so the slack is read first
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -to $pin -format full -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {Startpoint: (\S+)} $text -> start]} { error "no startpoint for $name" }
+    puts [format "%s %s %s %.3f from %s" $::env(ECO_CORNER) $check $name $slack $start]
   }
 }

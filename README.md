@@ -2,13 +2,22 @@
 
 `modulation_engine` is the dual-path FM/PM/AM modulation engine of a signal generator's synthesizer ASIC, built as one flat hard macro on IHP SG13G2 at 140 MHz. An NCO with linear interpolation plays a waveform from two ping-pong table SRAMs, a deviation stage scales it to an FM or PM offset and an AM scale, and an 8-tap symmetric crossover splits it. The low band, decimated by four, goes to the fractional-N synthesizer's sigma-delta modulator. The complement is delayed by 8 to 512 samples in two SRAMs to match the loop's group delay and trimmed by a 4-tap adaptive equalizer (sign-error LMS from the instrument's detector) before the DDS port. Registers and the four SRAM windows sit on an AHB-Lite slave on its own 50 MHz clock.
 
-![Routed design at four taps after the ECO stage, from make picture](runs/routed.png)
+![Routed design at four taps after the ECO stage, with the spare groups, from make picture](runs/routed.png)
 
-The block is signed off and released as 1.0 at commit a1f21b1. `make signoff` rebuilt it from a fresh clone of that commit, with an empty build folder and the locked limits compared, to GDS through the ECO stage in 135 minutes; the `signoff` command gave SIGNOFF PASS with the die area goal in it, and every one of the project's own scripts passed in the same run. `signoff run --release` then gave SIGNOFF PASS on that build (runs/15-release-signoff.rst). Figures below are from that run unless another run is named. Later commits change documents only.
+The block is signed off and released as 1.1 at commit 5d5d6dd. Release 1.1 is release 1.0 with 70 groups of spare cells for metal-only changes, on the same outline, pins, port order, grid and abstract. `make signoff` rebuilt it from a fresh clone of that commit, with an empty build folder and the locked limits compared, to GDS through the ECO stage in «R11_MINUTES» minutes; the `signoff` command gave SIGNOFF PASS, with the die area goal and the 1.0 abstract compared byte for byte, and every one of the project's own scripts passed in the same run. `signoff run --release` then gave SIGNOFF PASS on that build (runs/16-spare-release.rst). Figures below are from that run unless another run is named. The metal-only ECO stage that uses the spares was tried once, on the signed database of the same build, with a change that is not released (runs/17-metal-eco-trial.rst).
+
+## Releases
+
+| Release | Commit | Contents | `make signoff` from a fresh clone | `signoff run --release` | Record |
+|---|---|---|---|---|---|
+| 1.0 | a1f21b1 | the engine at four taps, signed off | SIGNOFF PASS, 135 minutes | SIGNOFF PASS | runs/15-release-signoff.rst |
+| 1.1 | 5d5d6dd | 1.0 and 70 spare groups (1,400 cells), same footprint and abstract | SIGNOFF PASS, «R11_MINUTES» minutes | SIGNOFF PASS | runs/16-spare-release.rst |
+
+Each release builds from its own commit: clone the repository, `git checkout a1f21b1` (or 5d5d6dd), then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and its own README gives its figures. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later release compares with the abstract it builds.
 
 ## Closed and open
 
-Closed: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes; `signoff/pending` is empty. The kit's extra DRC deck, which the sign-off leaves out above 10,000 cells, ran on the signed GDS with no marker (runs/14-extra-drc.rst).
+Closed: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes, in release 1.1 as in 1.0; `signoff/pending` is empty. The spare cells meet their own targets (mix, spread within 110 um, 1 to 3% of the standard-cell area, outside the scan chains) on the signed database, and the abstract is byte for byte that of 1.0. The metal-only ECO trial gave SIGNOFF PASS on its own configuration with the base layers frozen (runs/17-metal-eco-trial.rst).
 
 Open, each with its reason in the verification plan (Verification, section Not checked) and in the integration notes:
 
@@ -17,6 +26,8 @@ Open, each with its reason in the verification plan (Verification, section Not c
 - The views' constraints use one reference pin for all corners, while sign-off picks one per corner (a few picoseconds apart).
 - Timing with the chip's metal fill, other chip strap patterns than the one assumed, and dynamic drop are not analysed.
 - The LEF's TopMetal1 obstruction covers the supply stripes; access to them from TopMetal2 was not checked at a chip.
+- The kit's extra DRC deck ran on the 1.0 GDS only (runs/14-extra-drc.rst), not on the 1.1 GDS.
+- The metal-only stage reroutes every SRAM net as well as the changed ones, because the router cannot read back its own jogs to the off-grid SRAM pins, so a metal change also redraws those wires.
 
 ## RTL freeze
 
@@ -92,30 +103,35 @@ Checks skipped or left out, with the reason:
 | `model/` | bit-exact Python reference model and its tests |
 | `tb/`, `tests/` | self-checking testbench, vector generator and vectors, latency testbench, bad inputs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, grid, scan, ECO and hook scripts |
-| `scripts/` | the project's own checks and view writers (floorplan and scan targets, latency, reset, scan shift, clock tree, broadcast fanout, current density, feed points, stage slack, views, LEF, clone listing, DRC markers, pictures) |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `scripts/` | the project's own checks and view writers (floorplan and scan targets, latency, reset, scan shift, clock tree, broadcast fanout, current density, feed points, stage slack, views, LEF, clone listing, DRC markers, spare cells, pictures) and the metal-only ECO's patch program and wiring comparison |
+| `signoff/` | sign-off configurations of the release and of the ECO trial, their shared settings, locked limits, open items |
+| `eco/` | patches of a metal-only change, applied by make to a copy (the `error_flag` trial, not released) |
+| `views/` | the abstract of release 1.0, against which later builds are compared |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, Verilator 5, OpenROAD, KLayout (and the klayout module of the Python named by `$PYTHON_EXE`), and Python 3 with pytest.
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with read_slang, Verilator 5, OpenROAD, KLayout (and the klayout module of the Python named by `$PYTHON_EXE`), and Python 3 with pytest, and the z3 solver (Debian package z3), with which the ECO patch program proves its cut points.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast, stage-slack, LEF, view and DRC-marker checks on bad inputs, scan shift simulation (21 minutes on a clean clone of d874284 with an empty HOME) |
+| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast, stage-slack, LEF, view and DRC-marker checks on bad inputs, the spare check on the placed database and on its bad copy, the scan and floorplan checks with the spares counted, the ECO patch program's small cases, scan shift simulation («CI_MINUTES» minutes on a clean clone of «CI_COMMIT» with an empty HOME) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, under `build/flow` (`EQUALIZER_TAPS=N` gives a trial variant) |
 | `make check-floorplan` | holds the placed design and settings to the floorplan and scan targets |
 | `make latency` | both latency bounds from a simulation that probes the registers |
 | `make cts`, `make route`, `make final` | the flow on to GDS |
 | `make eco` | the closing ECO on the final database against the sign-off extraction, in the variant `base_eco`: late port registers moved one buffer up the tree, the resizer's slew, capacitance and fanout repair, a buffer at each SRAM input over its slew, setup and hold repair, and a delay cell at each endpoint still under the hold margin on the extraction |
-| `make signoff` | rebuilds to GDS and through the ECO, runs `signoff` in full and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views` | hand-off views from the ECO database, then the view check, clone listing, LEF check and stage-slack table |
+| `make signoff` | rebuilds to GDS and through the ECO, writes the abstract that the sign-off compares with that of 1.0, runs `signoff` in full and the project's own scripts, the spare check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | hand-off views from the ECO database, then the view check, clone listing, LEF check, stage-slack table and spare listing |
 | `make drc-extra` | the kit's extra DRC deck on the signed GDS, in `build/drc-extra`, with its markers counted |
 | `make feed-points` | the `[power]` feed points of the sign-off configuration at the assumed chip strap crossings |
 | `make picture`, `make picture-units` | `runs/routed.png` from the ECO database; `runs/units.png`, cells coloured by unit, from the database before the ECO |
 | `make clock-report-routed`, `make broadcast-fanout`, `make current-density`, `make stage-slack`, `make clone-listing`, `make lef-check` | the own checks, one at a time |
+| `make check-spares`, `make spare-listing` | the spare check on the signed database (in `make signoff`; `SPARE_DB=` names another), and the spare listing of the views |
+| `make eco-trial` | the metal-only ECO trial on the signed database: the `eco/error_flag` patches applied to a copy in `build/eco/error_flag`, its synthesis in the variant `base_error_flag`, the patch program, the spare rewiring stage, the flow's final report and GDS, the wiring comparison and the trial's sign-off (`signoff/modulation_engine-error_flag.toml`) |
+| `make eco-patch-cases` | the patch program's small cases (in `make ci`) |
 | `CLOCK_TRUNK=1` | builds the planned clock trunk in place of the stock tree (not the default, see runs/07-clock-trunk.rst) |
 
-`.ci/run` installs pytest and calls `make ci`.
+`.ci/run` installs pytest, and z3 where it is missing, and calls `make ci`.
