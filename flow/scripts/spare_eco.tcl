@@ -121,8 +121,8 @@ foreach endpoint [dict get $patch endpoints] {
 
 # spare choice
 # Each element is first given the place that balances its neighbours, the database instances it reads
-# or feeds staying where they are, by repeated averaging. Elements then take, in turn, the free spare
-# of their kind nearest that place, so that a cone stays together between its inputs and its loads.
+# or feeds staying where they are, by repeated averaging. That place serves an element whose loads
+# are not yet placed.
 proc mean_place {places} {
   set xs [lmap place $places { lindex $place 0 }]
   set ys [lmap place $places { lindex $place 1 }]
@@ -157,9 +157,54 @@ for {set round 0} {$round < 50} {incr round} {
   }
 }
 
+# loads of each element
+set loads [dict create]
+foreach id $elements {
+  dict set loads $id {}
+}
+dict for {id pins} $reads {
+  dict for {pin source} $pins {
+    foreach key {gate register} {
+      if {[dict exists $source $key]} { dict lappend loads [dict get $source $key] [list element $id] }
+    }
+  }
+}
+foreach endpoint [dict get $patch endpoints] {
+  set source [dict get $endpoint from]
+  foreach key {gate register} {
+    if {[dict exists $source $key]} {
+      dict lappend loads [dict get $source $key] [list inst [inst_named [dict get $endpoint instance]]]
+    }
+  }
+}
+
+# Elements whose loads are all placed go first, from the endpoints back, each to the free spare of its
+# kind nearest its loads. Where a loop through a new register leaves none such, the element with the
+# most placed loads goes next, and an element with no placed load goes to its balance point.
 set placed [dict create]
-foreach chosen $elements {
-  set target [dict get $estimate $chosen]
+set remaining $elements
+while {[llength $remaining]} {
+  set chosen ""
+  set chosen_count -1
+  foreach id $remaining {
+    set places {}
+    foreach load [dict get $loads $id] {
+      lassign $load kind object
+      if {$kind eq "inst"} {
+        lappend places [centre $object]
+      } elseif {[dict exists $placed $object]} {
+        lappend places [centre [dict get $placed $object]]
+      }
+    }
+    set complete [expr {[llength $places] == [llength [dict get $loads $id]] && [llength $places] > 0}]
+    if {$complete || [llength $places] > $chosen_count} {
+      set chosen $id
+      set chosen_count [llength $places]
+      set target [expr {$places eq "" ? [dict get $estimate $id] : [mean_place $places]}]
+      if {$complete} break
+    }
+  }
+  set remaining [lsearch -all -inline -not -exact $remaining $chosen]
   set kind [dict get $kinds $chosen]
   if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
     utl::error FLW 974 "no free spare $kind for patch element $chosen"
