@@ -371,6 +371,8 @@ ORFS_TRIAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SPARE_GATES := $(shell sed -n 's/^export SPARE_GATES = //p' flow/config.mk)
 SPARE_FLOP := $(shell sed -n 's/^export SPARE_FLOP = //p' flow/config.mk)
+# the library's fanout limit, which a rewired net must keep
+SPARE_MAX_FANOUT = 8
 SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
 SPARE_FLOP_CELL = $(firstword $(subst :, ,$(SPARE_FLOP)))
 
@@ -398,7 +400,7 @@ eco-trial: eco-trial-patch
 	cp $(SIGNED) $(TRIAL_RESULTS)/6_eco_input.odb
 	for name in 6_eco_input 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$name.sdc; done
 	$(ORFS_TRIAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
-		ECO_PATCH=$(CURDIR)/$(TRIAL_DIR)/patch.json
+		ECO_PATCH=$(CURDIR)/$(TRIAL_DIR)/patch.json SPARE_MAX_FANOUT=$(SPARE_MAX_FANOUT)
 	$(ORFS_TRIAL) do-6_report do-gds
 	python3 scripts/compare_wiring.py --start $(ECO_RESULTS)/6_final.def --eco $(TRIAL_RESULTS)/6_final.def \
 		--out $(TRIAL_DIR)/changed_nets.txt | tee $(TRIAL_DIR)/changed_nets.log

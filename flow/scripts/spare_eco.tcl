@@ -291,12 +291,58 @@ proc source_net {source} {
   utl::error FLW 975 "patch source $source is not supported"
 }
 
+# A database net already at the library's fanout limit passes the new load to another net of its
+# buffer tree, which carries the same signal, the one with room nearest the spare.
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc roomy_net {net inst} {
+  if {[net_loads $net] < $::env(SPARE_MAX_FANOUT)} { return $net }
+  set root $net
+  while {[set driver [net_driver $root]] ne "" && [is_buffer $driver]} {
+    set root [[$driver findITerm A] getNet]
+  }
+  lassign [centre $inst] x y
+  set best ""
+  set stack [list $root]
+  while {[llength $stack]} {
+    set candidate [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set driver [net_driver $candidate]
+    if {[net_loads $candidate] < $::env(SPARE_MAX_FANOUT) && $driver ne ""} {
+      lassign [centre $driver] dx dy
+      set distance [expr {hypot($dx - $x, $dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend stack [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  if {$best eq ""} { utl::error FLW 980 "[$net getName] and its buffer tree have no room for another load" }
+  utl::info FLW 981 "[$inst getName] takes [$best getName] in place of [$net getName], which is at the fanout limit"
+  return $best
+}
+
 dict for {id pins} $reads {
   set inst [dict get $placed $id]
   dict for {pin source} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { utl::error FLW 976 "[$inst getName] has no pin $pin" }
-    attach $iterm [source_net $source]
+    set net [source_net $source]
+    if {[dict exists $source net]} { set net [roomy_net $net $inst] }
+    attach $iterm $net
   }
 }
 
@@ -350,22 +396,6 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 977 "[llength $elements] spares used, [dict size $touched] nets rewired"
 
-# The SRAM pins lie off the routing grid, and the router reads its own jogs to them back as
-# non-orthogonal wires (DRT-1010), so every SRAM net is routed again, in metal alone.
-set sram_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr sram_nets
-    }
-  }
-}
-utl::info FLW 979 "$sram_nets SRAM nets routed again"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -droute_end_iter 64 -verbose 1]
