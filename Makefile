@@ -407,7 +407,8 @@ eco-trial: eco-trial-patch
 	$(MAKE) --no-print-directory eco-trial-signoff
 
 eco-trial-signoff:
-	signoff run signoff/modulation_engine-$(TRIAL).toml $(SIGNOFF_ARGS) --out $(TRIAL_OUT)
+	signoff run signoff/modulation_engine-$(TRIAL).toml -D variant=$(TRIAL_VARIANT) -D start=$(ECO_VARIANT) \
+		$(SIGNOFF_ARGS) --out $(TRIAL_OUT)
 
 # The patch program's small cases: a good change that must be proved, and three bad ones that must fail.
 .PHONY: eco-patch-cases

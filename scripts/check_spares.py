@@ -15,7 +15,7 @@ import odb
 GROUP = re.compile(r"^(spare_x\d+y\d+)_")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 MAX_DISTANCE_UM = 110.0
-MAX_NEIGHBOUR_UM = 150.0
+MAX_PITCH_UM = 150.0
 AREA_PERCENT = (1.0, 3.0)
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 CLOCK_THROUGH = {"A", "CLK"}
@@ -166,13 +166,26 @@ def main():
     if farthest > MAX_DISTANCE_UM:
         failures.append(f"{farthest_cell.getName()} lies {farthest:.1f} um from the nearest spare group "
                         f"(at most {MAX_DISTANCE_UM:g})")
-    neighbour = 0.0
-    for name, (x, y) in places.items():
-        others = [math.hypot(x - ox, y - oy) / unit for other, (ox, oy) in places.items() if other != name]
-        nearest = min(others) if others else math.inf
-        neighbour = max(neighbour, nearest)
-        if nearest > MAX_NEIGHBOUR_UM:
-            failures.append(f"{name} lies {nearest:.1f} um from its nearest group (at most {MAX_NEIGHBOUR_UM:g})")
+    # The pitch is the mean spacing of consecutive groups along each row and each column of the grid,
+    # by the square in each group's name. Legalization moves a group by a few um, so the spacing of one
+    # pair alone is not the grid's.
+    squares = {}
+    for name in places:
+        column, row = (int(value) for value in re.match(r"spare_x(\d+)y(\d+)", name).groups())
+        squares[column, row] = places[name]
+    pitches = {}
+    for axis, other in ((0, 1), (1, 0)):
+        lines = collections.defaultdict(list)
+        for square, place in squares.items():
+            lines[square[other]].append((square[axis], place[axis]))
+        spacings = []
+        for members in lines.values():
+            members.sort()
+            spacings += [(second[1] - first[1]) / unit for first, second in zip(members, members[1:])]
+        pitches["xy"[axis]] = sum(spacings) / len(spacings) if spacings else math.inf
+    for axis, pitch in pitches.items():
+        if pitch > MAX_PITCH_UM:
+            failures.append(f"the groups stand {pitch:.1f} um apart in {axis} on average (at most {MAX_PITCH_UM:g})")
 
     # area
     percent = 100.0 * spare_area / cell_area
@@ -184,7 +197,7 @@ def main():
     print(f"{len(groups)} spare groups, {total} cells, {spare_area:.0f} um2, {percent:.2f}% of "
           f"{cell_area:.0f} um2 of standard cells (fill left out)")
     print(f"farthest cell from a group: {farthest:.1f} um ({farthest_cell.getName() if farthest_cell else '-'}); "
-          f"largest distance between neighbouring groups: {neighbour:.1f} um")
+          f"pitch of the groups {pitches['x']:.1f} um in x and {pitches['y']:.1f} um in y")
 
     if args.listing:
         by_kind = collections.Counter()

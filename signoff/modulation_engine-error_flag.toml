@@ -7,6 +7,7 @@ design = "build/eco/error_flag/design.json"
 [vars]
 variant = "base_error_flag"
 stage = "6_final"
+start = "base_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/1_2_yosys.v"
@@ -14,6 +15,6 @@ odb = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/$stage.gds"
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/modulation_engine/base_eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/modulation_engine/$start/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change: the cells, fill included, stay where the signed database has them, and only wires and vias may differ"

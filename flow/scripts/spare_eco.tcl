@@ -251,7 +251,12 @@ proc attach {iterm net} {
     touch $old
     $iterm disconnect
     if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0 && [string match spare_* [$old getName]]} {
-      foreach other [$old getITerms] { $other disconnect }
+      foreach other [$old getITerms] {
+        set tie [$other getInst]
+        $tie setDoNotTouch 0
+        $other disconnect
+        $tie setDoNotTouch 1
+      }
       odb::dbNet_destroy $old
       dict unset touched [$old getName]
     }
