@@ -407,8 +407,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -droute
 detailed_route {*}$route_args
 
 # antennas
-# No diode is placed here. A net that check_antennas flags takes a free spare diode, the one nearest
-# the net's driver, and is routed again.
+# No diode is placed here. A net that check_antennas flags takes the free spare diode nearest its
+# loads, whose gates the rule protects, and is routed again.
 set diodes [dict get $free [lindex [split $::env(SPARE_DIODE) :] 0]]
 for {set round 1} {$round <= 3} {incr round} {
   set flagged {}
@@ -418,8 +418,13 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$flagged eq ""} break
   global_route -start_incremental
   foreach net $flagged {
-    set driver [net_driver $net]
-    lassign [centre $driver] dx dy
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend places [centre [$iterm getInst]] }
+    }
+    if {$places eq ""} { utl::error FLW 982 "antenna net [$net getName] has no load" }
+    lassign [mean_place $places] dx dy
+    utl::info FLW 983 "[$net getName] breaks an antenna rule"
     set best ""
     foreach diode $diodes {
       lassign [centre $diode] x y
