@@ -104,12 +104,16 @@ SLOW_SPEF = parasitics/slow_1p08V_125C.spef
 clock-report-routed:
 	python3 scripts/clock_report.py --odb $(SIGNED) --spef $(SIGNOFF_OUT)/$(SLOW_SPEF)
 
-# The routed database before the ECO stage, with its own extraction, has calibration input registers
-# over the port window, which the ECO stage then moves.
+# The signed database with its extraction's capacitances made three times as large must break the
+# insertion delay limit. (The database before the ECO stage served until release 1.0, but whether its
+# port registers lie outside the window changes from build to build.)
 clock-report-routed-bad:
-	python3 scripts/clock_report.py --odb $(FINAL) --spef build/signoff/eco-input/$(SLOW_SPEF) \
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/clock_routed_bad/scale_spef.py --spef $(SIGNOFF_OUT)/$(SLOW_SPEF) --factor 3 \
+		--out $(WORK_HOME)/clock_routed_bad.spef
+	python3 scripts/clock_report.py --odb $(SIGNED) --spef $(WORK_HOME)/clock_routed_bad.spef \
 		> $(WORK_HOME)/clock_report_routed_bad.log 2>&1; test $$? -eq 1
-	grep "FAIL: cal register" $(WORK_HOME)/clock_report_routed_bad.log
+	grep "FAIL: insertion delay" $(WORK_HOME)/clock_report_routed_bad.log
 
 # The placed database has no tree yet, so every limit of the report must fail on it.
 clock-report-bad:

@@ -187,7 +187,7 @@ Own checks
      - the placed database, which has no tree (``make clock-report-bad``)
    * - ``scripts/clock_report.py --spef``
      - the same limits on the routed database after the ECO stage, with the sign-off extraction of the slow corner. An extraction name that the database does not have fails the report
-     - the routed database before the ECO stage, with its own extraction, where two calibration input registers lie 0.161 ns after the mean (``make clock-report-routed-bad``)
+     - the signed database with the sign-off extraction's capacitances made three times as large, where the insertion delay reads 3.460 ns on the fresh build of 5d5d6dd (``make clock-report-routed-bad``). Until release 1.0 the bad input was the routed database before the ECO stage, where two calibration input registers lay 0.161 ns after the mean; in the build of 5d5d6dd that database met the window, so the target failed
    * - ``scripts/broadcast_fanout.py``
      - every copy of the crossover and equalizer sample broadcasts and of the error sign drives at most 24 loads, with the listing of all copies
      - a netlist in which one broadcast register drives 30 gates (``make broadcast-fanout-bad``)
