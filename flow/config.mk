@@ -116,7 +116,3 @@ export PORT_CLOCK_LATE = 0.13
 # The SRAM Liberty limits input slew to 0.595 ns at the slow corner.
 export SRAM_INPUT_SLEW = 0.5
 export SRAM_INPUT_BUFFER = sg13g2_buf_4
-# The SRAM Liberty limits each output to 64 fF. Outputs over three quarters of that on the extraction
-# ahead of the ECO's routing get a buffer, since the routing can add a tenth.
-export SRAM_OUTPUT_CAP = 0.048
-export SRAM_OUTPUT_BUFFER = sg13g2_buf_4

@@ -71,36 +71,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 963 "$sram_buffers SRAM inputs buffered for slew"
-
-# The SRAM nets are routed again below, which can lengthen an output's wire past the macro's own
-# capacitance limit (u_delay_line/am_read_data[10] read 61 fF here and 66 fF at sign-off, against
-# 64 fF). Each SRAM output over SRAM_OUTPUT_CAP on the extraction drives its loads through a buffer
-# beside the pin.
-set sram_output_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-    sta::redirect_string_begin
-    report_net -digits 4 [get_full_name $net]
-    set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> capacitance]} {
-      utl::error FLW 967 "no capacitance reported for [get_full_name $net]"
-    }
-    if {$capacitance <= $::env(SRAM_OUTPUT_CAP)} continue
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm} { lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] }
-    }
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -load_pins $loads \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name sram_output_buffer -net_name sram_output_net
-    incr sram_output_buffers
-  }
-}
-utl::info FLW 968 "$sram_output_buffers SRAM outputs buffered for capacitance"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
