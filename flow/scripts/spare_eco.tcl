@@ -250,7 +250,8 @@ proc attach {iterm net} {
   if {$old ne "NULL"} {
     touch $old
     $iterm disconnect
-    if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0 && [string match spare_* [$old getName]]} {
+    set old_name [$old getName]
+    if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0 && [string match spare_* $old_name]} {
       foreach other [$old getITerms] {
         set tie [$other getInst]
         $tie setDoNotTouch 0
@@ -258,7 +259,7 @@ proc attach {iterm net} {
         $tie setDoNotTouch 1
       }
       odb::dbNet_destroy $old
-      dict unset touched [$old getName]
+      dict unset touched $old_name
     }
   }
   $iterm connect $net
