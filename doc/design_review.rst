@@ -121,12 +121,12 @@ The plan for release 1.1, spare cells and a metal-only ECO stage, had a reading 
      - Spare flops with a tied clock are listed by ``check_setup -no_clock`` in the placement report, which fails CI's flow check. Taking one onto a leaf in an ECO adds a ninth sink to a leaf built for eight, over the fanout limit, and a relief buffer would change the base layers.
      - serious
      - Spare flops are on ``core_clk`` before the tree is built, free of dont_touch, so the tree clusters and balances them. Their data and reset inputs are tied. An ECO rewires only data, output and reset.
-     - CI's placement check with the spares in, the spare check (every spare flop on the ``core_clk`` tree), the clocks and electrical checks of the release sign-off (runs/16-spare-release.rst), and the trial's new register on its own spare's clock (runs/17-metal-eco-trial.rst)
+     - CI's placement check with the spares in, which passed; the spare check (every spare flop on the ``core_clk`` tree) and the clocks check and fanout items of the sign-off of the build of 5d5d6dd, which passed (its electrical check failed on an SRAM output's capacitance, runs/16-spare-signoff.rst); and the trial's new register on its own spare's clock (runs/17-metal-eco-trial.rst)
    * - E2
      - Spare flops of the scan type are counted by the scan shift netlist writer and by the floorplan script's scan group, so both fail on the signed database.
      - serious
      - Spares carry a name pattern. Both scripts leave out exactly those names and print their count. The integration notes say that a register taken from a spare is outside the chains.
-     - ``scripts/run_scan_shift.sh`` and ``make check-floorplan`` on the 1.1 database, and ``make scan-shift-spares-bad`` and ``make check-floorplan-spares-bad``, which fail with the spares counted
+     - ``scripts/run_scan_shift.sh`` and ``make check-floorplan`` on the build of 5d5d6dd, which passed with 140 spare flops left out and 8 chains of 534 (runs/16-spare-signoff.rst), and ``make scan-shift-spares-bad`` and ``make check-floorplan-spares-bad`` in CI, which fail with the spares counted
    * - E3
      - Nets rebuilt from spares up to 110 um away can break antenna rules. Antenna repair inserts and legalizes diodes, and the closing ECO removes and replaces fill, so the trial fails either antenna or frozen base layers.
      - serious
@@ -140,6 +140,6 @@ The plan for release 1.1, spare cells and a metal-only ECO stage, had a reading 
    * - E5
      - A trial patch that keeps the function changes no register's next state, so the stage finds nothing, and the trial passes trivially or cannot be aimed.
      - serious
-     - The trial is a small real change to one control register's next state, STATUS.ERROR_SEEN, with its RTL and bench changes in the eco/ patch. It is not released.
+     - The trial is a small real change to one control register's next state, STATUS.ERROR_SEEN, with its RTL and bench changes in the eco/ patches. It is not released.
      - the trial's full sign-off with the patched bench (runs/17-metal-eco-trial.rst)
 

@@ -82,23 +82,25 @@ Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_
 Spare cells
 -----------
 
-The macro carries 70 groups of spare cells on a grid of 147.4 by 141.75 um, with no standard cell more than about 110 um from a group (specification, section Spare cells). Each group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a 2-to-1 multiplexer, an XNOR2, a buffer of drive 4, two scan flops with reset and two antenna diodes, with their ties. The listing of every spare cell, with its kind, group and location, is ``spare_listing.txt`` among the views.
+From release 1.1, which is built but not yet signed off, the macro carries 70 groups of spare cells on a grid of 147.4 by 141.75 um, with no standard cell more than about 110 um from a group (specification, section Spare cells). Each group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a 2-to-1 multiplexer, an XNOR2, a buffer of drive 4, two scan flops with reset and two antenna diodes, with their ties. The listing of every spare cell, with its kind, group and location, is ``spare_listing.txt`` among the views.
 
 The spare gates' inputs are tied low and their outputs are open. The spare flops sit on ``core_clk`` as leaves of the macro's clock tree, with data, scan data and scan enable tied low and reset tied high, so that they hold 0. They are not on a scan chain, and a register built from one is not scanned. The views time them like every other flop.
 
 Metal-only changes
 ------------------
 
-A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. ``make eco-trial`` runs the procedure on the signed database, and its trial is recorded in runs/17-metal-eco-trial.rst.
+A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. ``make eco-trial`` runs the procedure on the signed database, and its trials are recorded in runs/17-metal-eco-trial.rst.
 
 1. The RTL, bench and document changes are written as patches in ``eco/NAME`` and applied to a copy, so that the released files stay as they are and the start database can be rebuilt.
 2. The copy is synthesized with the flow's own script, in a variant of its own.
 3. ``scripts/eco_patch.py`` compares the copy's netlist with the signed database's netlist, finds the registers and outputs whose next state changed, proves which nets of the database the changed cones can start from, and maps the rest onto the spare kinds. It writes the patch and stops on anything it cannot prove.
-4. ``flow/scripts/spare_eco.tcl`` takes for each patch cell the free spare of its kind nearest its loads, cuts its ties, connects it, and reroutes only the nets that changed, on Metal2 to Metal5. A net that check_antennas then flags gets a free spare diode. No cell is placed, moved, resized or removed, and no fill or antenna repair runs.
+4. ``flow/scripts/spare_eco.tcl`` takes for each patch cell the free spare of its kind nearest its loads, from the changed registers back, cuts its ties and connects it. A net of the database that is already at the library's fanout limit of 8 passes the new load to the nearest net of its buffer tree that has room. Only the nets whose connections changed are rerouted, on Metal2 to Metal5, and a net that check_antennas then flags gets a free spare diode. No cell is placed, moved, resized or removed, and no fill or antenna repair runs.
 5. The flow's final steps report the result and write its GDS, and ``scripts/compare_wiring.py`` lists every net whose wiring changed, since the router also moves neighbouring wires.
 6. The ECO's own sign-off configuration holds the frozen base layers, pins, port order and outline against the signed database, and proves equivalence with the synthesized copy.
 
 A new register comes from a spare flop, which keeps its place on the clock tree, so the tree's fanout and balance are those of the release.
+
+The patch program finds cut points by function, not by timing. A change whose new logic starts at a net near the end of a critical path, such as the write strobe behind the access rules, can miss setup by the extra gates and wire. Such a change is best written so that it starts from registered signals, as the trial's clear does.
 
 Hand-off views
 --------------

@@ -560,7 +560,7 @@ Every group holds the same mix, chosen from the cell usage of the release 1.0 ne
 
 Spare cells are named ``spare_xCCyRR_KIND_N`` after the column and row of their square. They are inserted after global placement and legalized with the other cells before the tree is built. Every gate input and the data, scan data and scan enable pins of the flops are tied low through the group's ties, and the flops' resets are tied high. Gates, ties and diodes are dont_touch. The flops are left free of dont_touch and hang on ``core_clk`` before the tree is built, so that the tree clusters and balances them as sinks and a fix never adds a load to a leaf. A fix rewires only data, output and reset pins. The spare flops are of the scan type but stand outside the chains, whose lengths are those of 1.0, and a register made from one is not scanned.
 
-The 70 groups hold 1,400 cells and 19,559 um2, 2.6% of the standard-cell area of the final database, within the 1 to 3% planned. ``scripts/check_spares.py`` measures the mix, ties, clock, spread and area on the signed database.
+The 70 groups hold 1,400 cells and 19,559 um2. On the signed database of the build of runs/16-spare-signoff.rst that is 2.57% of the standard-cell area, fill left out, within the 1 to 3% planned; the farthest standard cell lies 103.8 um from a group, and the groups stand 147.6 um apart along the rows and 148.2 um along the columns on average. ``scripts/check_spares.py`` measures the mix, ties, clock, spread and area on the signed database. The spares cost 2.7 mW of clock power on the workload, because the 140 spare flops are sinks of the tree.
 
 The metal-only ECO procedure that uses them is given in the integration notes, section Metal-only changes.
 

@@ -230,6 +230,9 @@ Not checked
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.
 - Equivalence of the whole netlist to the RTL. The sign-off's rtl check leaves 3 of 14,025 compare points, the top partial product bit of three multipliers, to 20,000 random cycles.
 - Hold timing of the shift paths in simulation. The scan shift simulation is two-state with zero delay, so it checks connectivity and shift order only.
+- On the build with spare cells (runs/16-spare-signoff.rst): the kit's extra DRC deck, the stricter antenna probe and ``make views`` were not run, and the sign-off's electrical check failed on one SRAM output.
+- The patch program proves function only. It knows no timing, placement or fanout when it picks cut points, so a patch can start from a late net (the first trial missed setup so), and the stage then moves a load off a net at the fanout limit to another net of the same buffer tree.
+- A spare flop taken for a new register has no scan. The patch program does not check that the register it replaces needs none.
 
 One probe beyond the sign-off was run by hand and is not part of any target: the kit's antenna deck, changed so that a net's small diodes give it no credit and only a diode over 0.16 um2 protects it, found nothing in any category in the GDS after the ECO stage of the build of runs/10-port-register-eco.rst (16 minutes in KLayout). The sign-off's antenna check and the router's own passed as well.
 

@@ -206,6 +206,36 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 64.5%
+   * - spare cells, fresh make signoff with the locked limits compared (runs/16-spare-signoff.rst)
+     - 5d5d6dd
+     - GDS after the ECO, sign-off FAIL on one SRAM output's capacitance, spare check and routed clock bad input failed
+     - +0.019
+     - 0.0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 65.9%
+   * - SRAM output buffers in the closing ECO, on the final database of 5d5d6dd (runs/16-spare-signoff.rst)
+     - d5d8c5c
+     - ECO and GDS, sign-off stopped after capacitance (132.9 fF) and setup failed; taken back
+     - -0.030
+     - not read
+     - not read
+     - 0
+     - not run
+     - 42,077
+     - not read
+   * - metal-only ECO trial, first and second try (runs/17-metal-eco-trial.rst)
+     - b4b891b; d5d8c5c
+     - first: sign-off FAIL, setup at the new register and fanout; second: stopped at the antenna step
+     - -0.682
+     - not read
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 65.9%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 

@@ -2,32 +2,32 @@
 
 `modulation_engine` is the dual-path FM/PM/AM modulation engine of a signal generator's synthesizer ASIC, built as one flat hard macro on IHP SG13G2 at 140 MHz. An NCO with linear interpolation plays a waveform from two ping-pong table SRAMs, a deviation stage scales it to an FM or PM offset and an AM scale, and an 8-tap symmetric crossover splits it. The low band, decimated by four, goes to the fractional-N synthesizer's sigma-delta modulator. The complement is delayed by 8 to 512 samples in two SRAMs to match the loop's group delay and trimmed by a 4-tap adaptive equalizer (sign-error LMS from the instrument's detector) before the DDS port. Registers and the four SRAM windows sit on an AHB-Lite slave on its own 50 MHz clock.
 
-![Routed design at four taps after the ECO stage, with the spare groups, from make picture](runs/routed.png)
+![Routed design at four taps after the ECO stage, from make picture on the release 1.0 build](runs/routed.png)
 
-The block is signed off and released as 1.1 at commit 5d5d6dd. Release 1.1 is release 1.0 with 70 groups of spare cells for metal-only changes, on the same outline, pins, port order, grid and abstract. `make signoff` rebuilt it from a fresh clone of that commit, with an empty build folder and the locked limits compared, to GDS through the ECO stage in «R11_MINUTES» minutes; the `signoff` command gave SIGNOFF PASS, with the die area goal and the 1.0 abstract compared byte for byte, and every one of the project's own scripts passed in the same run. `signoff run --release` then gave SIGNOFF PASS on that build (runs/16-spare-release.rst). Figures below are from that run unless another run is named. The metal-only ECO stage that uses the spares was tried once, on the signed database of the same build, with a change that is not released (runs/17-metal-eco-trial.rst).
+The block is signed off and released as 1.0 at commit a1f21b1 (runs/15-release-signoff.rst). Release 1.1 adds 70 groups of spare cells for metal-only changes on the same outline, pins, port order, grid and abstract, and a metal-only ECO stage that uses them. It is built but not yet signed off. The fresh `make signoff` of its first commit, 5d5d6dd, passed 30 of the sign-off's 31 checks, the byte-for-byte comparison of the abstract with 1.0 among them, and failed on one SRAM output 1.8 fF over the macro's capacitance limit, where a spare group in the delay SRAMs' channel had pushed an antenna diode 65 um away; two of the project's own scripts failed too, the spare check on a measure that legalization had moved by 1.9 um and a clock report bad input that this build no longer made bad (runs/16-spare-signoff.rst). The two scripts are mended in later commits and pass on that database. A buffer at the SRAM outputs, tried in the closing ECO on the same final database, made the capacitance worse and was taken back, so the capacitance miss is open, and `signoff run --release` was not run. The metal-only stage was tried on the signed database of that build with a change that is not released (runs/17-metal-eco-trial.rst). Figures below are those of release 1.0 unless a run of 1.1 is named.
 
 ## Releases
 
 | Release | Commit | Contents | `make signoff` from a fresh clone | `signoff run --release` | Record |
 |---|---|---|---|---|---|
-| 1.0 | a1f21b1 | the engine at four taps, signed off | SIGNOFF PASS, 135 minutes | SIGNOFF PASS | runs/15-release-signoff.rst |
-| 1.1 | 5d5d6dd | 1.0 and 70 spare groups (1,400 cells), same footprint and abstract | SIGNOFF PASS, «R11_MINUTES» minutes | SIGNOFF PASS | runs/16-spare-release.rst |
+| 1.0 | a1f21b1 | the engine at four taps | SIGNOFF PASS, 135 minutes | SIGNOFF PASS | runs/15-release-signoff.rst |
+| 1.1, first build | 5d5d6dd | 1.0 and 70 spare groups (1,400 cells), same footprint and abstract | SIGNOFF FAIL, electrical (one SRAM output, 65.82 fF of 64); spare check failed | not run | runs/16-spare-signoff.rst |
 
-Each release builds from its own commit: clone the repository, `git checkout a1f21b1` (or 5d5d6dd), then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and its own README gives its figures. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later release compares with the abstract it builds.
+Each release builds from its own commit: clone the repository, `git checkout a1f21b1`, then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and the README of its commit gives its figures. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later build compares with the abstract it builds.
 
 ## Closed and open
 
-Closed: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes, in release 1.1 as in 1.0; `signoff/pending` is empty. The spare cells meet their own targets (mix, spread within 110 um, 1 to 3% of the standard-cell area, outside the scan chains) on the signed database, and the abstract is byte for byte that of 1.0. The metal-only ECO trial gave SIGNOFF PASS on its own configuration with the base layers frozen (runs/17-metal-eco-trial.rst).
+Closed in release 1.0: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes; `signoff/pending` is empty. The kit's extra DRC deck, which the sign-off leaves out above 10,000 cells, ran on the 1.0 GDS with no marker (runs/14-extra-drc.rst).
 
-Open, each with its reason in the verification plan (Verification, section Not checked) and in the integration notes:
+Open:
 
+- Release 1.1: the capacitance of the delay SRAM output (65.82 fF of 64 at the slow corner), then a fresh `make signoff`, `signoff run --release` on that build with `runs/signoff.csv` renewed by `--record`, `make views` with the spare listing, and the kit's extra DRC deck on its GDS. Until then release 1.0 is the signed-off release.
 - The ERROR rule of STATUS.UPDATE_PENDING alone cannot be told apart at the pins from the CAL_ENABLE rule, so the bench meets it only with CAL_ENABLE set.
 - The timing models carry no separate minimum arcs, and their reset and clock-tree arcs are the model writer's, not timed again against sign-off.
 - The views' constraints use one reference pin for all corners, while sign-off picks one per corner (a few picoseconds apart).
 - Timing with the chip's metal fill, other chip strap patterns than the one assumed, and dynamic drop are not analysed.
 - The LEF's TopMetal1 obstruction covers the supply stripes; access to them from TopMetal2 was not checked at a chip.
-- The kit's extra DRC deck ran on the 1.0 GDS only (runs/14-extra-drc.rst), not on the 1.1 GDS.
-- The metal-only stage reroutes every SRAM net as well as the changed ones, because the router cannot read back its own jogs to the off-grid SRAM pins, so a metal change also redraws those wires.
+- The metal-only stage's choice of cut points knows no timing. The first trial took a late net and missed setup, and the trial's RTL was written again to clear the flag from registered signals (runs/17-metal-eco-trial.rst).
 
 ## RTL freeze
 
@@ -73,6 +73,25 @@ The per-stage worst slack (`make stage-slack`) of the same build:
 | sign-off, func fast | +2.769 | 0 | +0.031 |
 | sign-off, shift slow / typical / fast | +19.109 / +19.378 / +19.531 | 0 | +0.150 / +0.091 / +0.031 |
 
+## Release 1.1, spare cells and metal-only changes
+
+Release 1.1 places 70 spare groups after global placement on a grid of 10 by 8 squares (147.4 by 141.75 um), each with two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a multiplexer, an XNOR2, a buffer of drive 4, two scan flops with reset and two antenna diodes, with their ties (specification, section Spare cells). The spare flops are clock sinks on `core_clk` and stand outside the scan chains. The 1,400 spare cells take 19,559 um2.
+
+From the fresh build of 5d5d6dd (runs/16-spare-signoff.rst), against release 1.0:
+
+| Figure | 1.0 | 5d5d6dd |
+|---|---|---|
+| Setup, func slow / typical / fast (ns) | +0.131 / +2.455 / +2.769 | +0.019 / +2.345 / +2.742 |
+| Hold, func slow / typical / fast (ns) | +0.150 / +0.091 / +0.031 | +0.103 / +0.078 / +0.035 |
+| Standard-cell area, core utilization | 738,766 um2, 64.5% | 761,384 um2, 65.9% |
+| Power on the workload, clock power | 56.18 mW, 19.83 mW | 59.73 mW, 22.52 mW |
+| Leakage | 0.0108 mW | 0.0111 mW |
+| Spare area, farthest cell from a group, grid pitch | | 2.57% of the standard-cell area, 103.8 um, 147.6 by 148.2 um (`scripts/check_spares.py`, run on that database after the fix of its pitch measure) |
+| Abstract | | byte for byte that of 1.0 (sign-off's rebuilt check) |
+| Scan | 8 chains of 534 | 8 chains of 534, 140 spare flops left out |
+
+A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` builds it from the spares on the signed database, in the metal and via layers only, and judges it with its own sign-off configuration (integration notes, section Metal-only changes). Its trials on the database of runs/16-spare-signoff.rst are recorded in runs/17-metal-eco-trial.rst.
+
 ## Release 1.0
 
 | Item | |
@@ -117,7 +136,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast, stage-slack, LEF, view and DRC-marker checks on bad inputs, the spare check on the placed database and on its bad copy, the scan and floorplan checks with the spares counted, the ECO patch program's small cases, scan shift simulation («CI_MINUTES» minutes on a clean clone of «CI_COMMIT» with an empty HOME) |
+| `make ci` | the CI test command: model tests, bench with coverage and mutants, latency and four-state reset simulations, flow through global placement with its checks and early sign-off, the floorplan, clock, broadcast, stage-slack, LEF, view and DRC-marker checks on bad inputs, the spare check on the placed database and on its bad copy, the scan and floorplan checks with the spares counted, the ECO patch program's small cases, scan shift simulation (23 minutes on a clean clone of eac8aff with an empty HOME, beside two flow runs) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, under `build/flow` (`EQUALIZER_TAPS=N` gives a trial variant) |
 | `make check-floorplan` | holds the placed design and settings to the floorplan and scan targets |
 | `make latency` | both latency bounds from a simulation that probes the registers |
