@@ -131,15 +131,15 @@ The plan for release 1.1, spare cells and a metal-only ECO stage, had a reading 
      - Nets rebuilt from spares up to 110 um away can break antenna rules. Antenna repair inserts and legalizes diodes, and the closing ECO removes and replaces fill, so the trial fails either antenna or frozen base layers.
      - serious
      - Every group holds two antenna diode cells. The metal-only stage connects a spare diode to any net that check_antennas flags, and runs no antenna repair, placement or fill step.
-     - the trial's antenna, frozen and DRC checks (runs/17-metal-eco-trial.rst)
+     - the third trial, where check_antennas flagged one rebuilt net twice and the stage gave it two spare diodes, after which the sign-off's antenna and frozen checks passed (runs/17-metal-eco-trial.rst)
    * - E4
      - Signals route from Metal2, so a tie is not cut in Metal1 alone. The detailed router on a routed database also moves neighbouring wires, so a list of touched nets under-reports what the GDS changed.
      - moderate
      - Ties are cut in the metal and via layers. The stage reports every net whose wiring changed by comparing the ECO database with its start, beside the frozen check's nets_rerouted figure.
-     - the trial's run record, with both counts (runs/17-metal-eco-trial.rst)
+     - the trial's run record, with both counts: 107 nets differ in the DEF, 79 of them neighbours with the same connections, against the frozen check's nets_rerouted (runs/17-metal-eco-trial.rst)
    * - E5
      - A trial patch that keeps the function changes no register's next state, so the stage finds nothing, and the trial passes trivially or cannot be aimed.
      - serious
      - The trial is a small real change to one control register's next state, STATUS.ERROR_SEEN, with its RTL and bench changes in the eco/ patches. It is not released.
-     - the trial's full sign-off with the patched bench (runs/17-metal-eco-trial.rst)
+     - the trial's full sign-off with the patched bench, whose only miss is the SRAM output capacitance that it inherits from the start database (runs/17-metal-eco-trial.rst)
 

@@ -236,6 +236,16 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 65.9%
+   * - metal-only ECO trial, third try (runs/17-metal-eco-trial.rst)
+     - 1bb5186, the stage's steps by hand at 8b702f5
+     - ECO and GDS, sign-off FAIL only on the start database's SRAM output capacitance; frozen, equivalence, bench, timing, antenna, DRC and LVS passed
+     - +0.019
+     - 0.0
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 65.9%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 

@@ -4,7 +4,7 @@
 
 ![Routed design at four taps after the ECO stage, from make picture on the release 1.0 build](runs/routed.png)
 
-The block is signed off and released as 1.0 at commit a1f21b1 (runs/15-release-signoff.rst). Release 1.1 adds 70 groups of spare cells for metal-only changes on the same outline, pins, port order, grid and abstract, and a metal-only ECO stage that uses them. It is built but not yet signed off. The fresh `make signoff` of its first commit, 5d5d6dd, passed 30 of the sign-off's 31 checks, the byte-for-byte comparison of the abstract with 1.0 among them, and failed on one SRAM output 1.8 fF over the macro's capacitance limit, where a spare group in the delay SRAMs' channel had pushed an antenna diode 65 um away; two of the project's own scripts failed too, the spare check on a measure that legalization had moved by 1.9 um and a clock report bad input that this build no longer made bad (runs/16-spare-signoff.rst). The two scripts are mended in later commits and pass on that database. A buffer at the SRAM outputs, tried in the closing ECO on the same final database, made the capacitance worse and was taken back, so the capacitance miss is open, and `signoff run --release` was not run. The metal-only stage was tried on the signed database of that build with a change that is not released (runs/17-metal-eco-trial.rst). Figures below are those of release 1.0 unless a run of 1.1 is named.
+The block is signed off and released as 1.0 at commit a1f21b1 (runs/15-release-signoff.rst). Release 1.1 adds 70 groups of spare cells for metal-only changes on the same outline, pins, port order, grid and abstract, and a metal-only ECO stage that uses them. It is built but not yet signed off. The fresh `make signoff` of its first commit, 5d5d6dd, passed 30 of the sign-off's 31 checks, the byte-for-byte comparison of the abstract with 1.0 among them, and failed on one SRAM output 1.8 fF over the macro's capacitance limit, where a spare group in the delay SRAMs' channel had pushed an antenna diode 65 um away; two of the project's own scripts failed too, the spare check on a measure that legalization had moved by 1.9 um and a clock report bad input that this build no longer made bad (runs/16-spare-signoff.rst). The two scripts are mended in later commits and pass on that database. A buffer at the SRAM outputs, tried in the closing ECO on the same final database, made the capacitance worse and was taken back, so the capacitance miss is open, and `signoff run --release` was not run. The metal-only stage was tried on the final database of that build with a change that is not released; its sign-off failed only on the capacitance miss it inherits (runs/17-metal-eco-trial.rst). Figures below are those of release 1.0 unless a run of 1.1 is named.
 
 ## Releases
 
@@ -90,7 +90,7 @@ From the fresh build of 5d5d6dd (runs/16-spare-signoff.rst), against release 1.0
 | Abstract | | byte for byte that of 1.0 (sign-off's rebuilt check) |
 | Scan | 8 chains of 534 | 8 chains of 534, 140 spare flops left out |
 
-A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` builds it from the spares on the signed database, in the metal and via layers only, and judges it with its own sign-off configuration (integration notes, section Metal-only changes). Its trials on the database of runs/16-spare-signoff.rst are recorded in runs/17-metal-eco-trial.rst.
+A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` builds it from the spares on the signed database, in the metal and via layers only, and judges it with its own sign-off configuration (integration notes, section Metal-only changes). Its third trial, STATUS.ERROR_SEEN from 12 spare cells (9 gates, a flop and two diodes) on the database of runs/16-spare-signoff.rst, passed every check of its sign-off that judges the change (frozen base layers, equivalence, the patched bench, timing at every corner, antenna, DRC, LVS) and failed only on the SRAM output capacitance that it inherits from that database (runs/17-metal-eco-trial.rst).
 
 ## Release 1.0
 
