@@ -93,6 +93,27 @@ scan-shift-spares-bad:
 	scripts/run_scan_shift.sh --keep-spares $(PLACED) > $(WORK_HOME)/scan_shift_spares_bad.log 2>&1; test $$? -eq 1
 	grep "of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_spares_bad.log
 
+# Load and read-path setup slack of every used SRAM output at the slow corner, on the sign-off's
+# database and extraction. Each load must stay within 90% of the macro's limit.
+SRAM_LOAD_SHARE = 0.9
+SRAM_LOAD_SPEF = $(SIGNOFF_OUT)/$(SLOW_SPEF)
+sram_loads = SRAM_ODB=$(SIGNOFF_OUT)/layout/final.odb SRAM_SDC=flow/constraints/func.sdc SRAM_MODE=func \
+	SRAM_CORNER=slow_1p08V_125C SRAM_SPEF=$(1) SRAM_LOAD_SHARE=$(SRAM_LOAD_SHARE) \
+	SRAM_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_slow_1p08V_125C))" openroad -no_splash -exit scripts/report_sram_loads.tcl
+
+.PHONY: sram-loads sram-loads-bad
+sram-loads:
+	$(call sram_loads,$(SRAM_LOAD_SPEF)) > $(SIGNOFF_OUT)/sram_loads.log 2>&1; status=$$?; \
+		grep "^slow_1p08V_125C \|^PASS\|^FAIL\|rror" $(SIGNOFF_OUT)/sram_loads.log | tee $(SIGNOFF_OUT)/sram_loads.txt; exit $$status
+
+# With the extraction's capacitances tripled, the largest SRAM outputs must go over the bound.
+sram-loads-bad:
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/clock_routed_bad/scale_spef.py --spef $(SRAM_LOAD_SPEF) --factor 3 \
+		--out $(WORK_HOME)/sram_loads_bad.spef
+	$(call sram_loads,$(WORK_HOME)/sram_loads_bad.spef) > $(WORK_HOME)/sram_loads_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: .* SRAM outputs carry more than 90% of their limit" $(WORK_HOME)/sram_loads_bad.log
+
 spare-listing:
 	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --listing $(VIEWS)/spare_listing.txt
 
@@ -193,6 +214,14 @@ drc-extra:
 		-rd threads=4 -rd run_mode=deep -rd log=$(CURDIR)/$(DRC_EXTRA)/maximal.log > $(DRC_EXTRA)/klayout.log 2>&1
 	python3 scripts/count_markers.py $(DRC_EXTRA)/maximal.lyrdb
 
+# The stricter copy of the kit's antenna deck, on the signed GDS or on another named by ANTENNA_GDS.
+ANTENNA_GDS = $(ECO_RESULTS)/6_final.gds
+ANTENNA_STRICT = build/antenna-strict
+
+.PHONY: antenna-strict
+antenna-strict:
+	scripts/run_antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_STRICT)
+
 # The bad report holds one Metal1 spacing marker.
 drc-extra-bad:
 	mkdir -p $(WORK_HOME)
@@ -242,6 +271,8 @@ signoff: eco
 	$(MAKE) --no-print-directory current-density FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory stage-slack || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory sram-loads || status=1; \
+	$(MAKE) --no-print-directory sram-loads-bad || status=1; \
 	exit $$status
 
 # hand-off views
@@ -408,7 +439,18 @@ eco-trial: eco-trial-patch
 	$(ORFS_TRIAL) do-6_report do-gds
 	python3 scripts/compare_wiring.py --start $(ECO_RESULTS)/6_final.def --eco $(TRIAL_RESULTS)/6_final.def \
 		--out $(TRIAL_DIR)/changed_nets.txt | tee $(TRIAL_DIR)/changed_nets.log
+	scripts/run_scan_shift.sh $(TRIAL_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-trial-signoff
+
+# The stricter antenna deck and the kit's extra DRC deck on the trial's GDS, outside eco-trial because
+# they take over two hours together.
+.PHONY: eco-trial-layout
+eco-trial-layout:
+	status=0; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(TRIAL_RESULTS)/6_final.gds \
+		ANTENNA_STRICT=build/antenna-strict/$(TRIAL) || status=1; \
+	$(MAKE) --no-print-directory drc-extra ECO_RESULTS=$(TRIAL_RESULTS) DRC_EXTRA=build/drc-extra/$(TRIAL) || status=1; \
+	exit $$status
 
 eco-trial-signoff:
 	signoff run signoff/modulation_engine-$(TRIAL).toml -D variant=$(TRIAL_VARIANT) -D start=$(ECO_VARIANT) \

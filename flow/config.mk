@@ -55,6 +55,11 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export SRAM_CHANNEL = 80
 export SRAM_KEEPOUT = 10
+# Rows in front of each SRAM's pin edge, past the keep-out, that hold the SRAM output loads through
+# global placement and take no spare group. Each channel has 15 free rows, so five a side leave a
+# spare group the middle five. Six a side would leave exactly the middle three, but the groups in the
+# channels then stretch the columns of the grid to a mean of 150.6 um.
+export SRAM_PIN_BAND = 5
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -86,6 +91,9 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PORT_CLOCK_WINDOW = 0.1
+# Enables of clock gates that the tree moved farther than this from their drivers are buffered.
+export CLOCK_GATE_REACH = 50
+export CLOCK_GATE_ENABLE_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.03
 
 # The planned trunk from the clock entry to region taps is kept as an option (CLOCK_TRUNK=1). It gave

@@ -8,6 +8,7 @@ run and drawn in another:
 
 import argparse
 import json
+import re
 
 UNITS = {
     "u_nco_source": "#4e79a7",
@@ -24,6 +25,7 @@ UNITS = {
 }
 TOP_COLOR = "#bdbdbd"
 CLOCK_COLOR = "#d62728"
+SPARE_GROUP = re.compile(r"spare_x\d+y\d+")
 
 INTERFACES = {"dds_": "DDS", "sdm_": "sigma-delta", "cal_": "calibration", "ahb_": "AHB"}
 TEST_PORTS = ("scan_", "test_mode")
@@ -65,8 +67,15 @@ def collect(odb_path, json_path):
     # cells and macros
     cells = {}
     macros = []
+    spares = {}
     for inst in block.getInsts():
         master = inst.getMaster()
+        group = SPARE_GROUP.match(inst.getName())
+        if group:
+            x0, y0, x1, y1 = box(inst.getBBox())
+            extent = spares.setdefault(group.group(0), [x0, y0, x1, y1])
+            spares[group.group(0)] = [min(extent[0], x0), min(extent[1], y0), max(extent[2], x1), max(extent[3], y1)]
+            continue
         unit = unit_of(inst.getModule())
         if master.isBlock():
             macros.append({"name": inst.getName(), "unit": unit, "box": box(inst.getBBox())})
@@ -88,8 +97,8 @@ def collect(odb_path, json_path):
         source = "/".join(odb_path.split("/")[-2:])
         json.dump({"design": block.getName(), "source": source, "die": box(block.getDieArea()),
                    "core": box(block.getCoreArea()), "row_height": row_height, "cells": cells, "macros": macros,
-                   "ports": ports}, out)
-    print(f"{sum(len(boxes) for boxes in cells.values())} cells, {len(macros)} macros, "
+                   "ports": ports, "spares": spares}, out)
+    print(f"{sum(len(boxes) for boxes in cells.values())} cells, {len(macros)} macros, {len(spares)} spare groups, "
           f"{len(ports)} pins written to {json_path}")
 
 
@@ -163,6 +172,11 @@ def render(json_path, image_path, width):
         x0, y0, x1, y1 = macro["box"]
         text(macro["name"].replace("/", "/\n"), (x0 + x1) / 2, (y0 + y1) / 2, "center", color)
 
+    # spare groups, drawn at least 4 px high so that each one shows
+    for x0, y0, x1, y1 in data.get("spares", {}).values():
+        grow = max(0.0, (4 * px - (y1 - y0)) / 2)
+        layer("spare", "#000000").insert(kdb.DBox(x0, y0 - grow, x1, y1 + grow))
+
     outline = kdb.Region(kdb.DBox(*die).to_itype(layout.dbu))
     layer("die", "#000000").insert(outline - outline.sized(-int(px / layout.dbu)))
 
@@ -226,7 +240,7 @@ def render(json_path, image_path, width):
     # title
     left = die[0] - SIDE_MARGIN * px + 2 * char
     right = die[2] + SIDE_MARGIN * px
-    text(f"{data['design']}  {data['source']}  standard cells by unit  (make picture-units)", left - char,
+    text(f"{data['design']}  {data['source']}  standard cells by unit, spare groups in black  (make picture-units)", left - char,
          die[3] + TOP_MARGIN * px - line)
 
     # legend, three columns under the die
@@ -249,6 +263,10 @@ def render(json_path, image_path, width):
     text("200 um", x + 200 + char, y)
     x = left + 2 * column_width
     text(f"die {die[2] - die[0]:g} x {die[3] - die[1]:g} um", x, y)
+    if data.get("spares"):
+        y -= line
+        layer("spare", "#000000").insert(kdb.DBox(left, y - 3 * px, left + 2 * char, y + 3 * px))
+        text(f"spare group ({len(data['spares'])}), not counted in its unit", left + 3 * char, y)
 
     # drawing order, last on top
     view = lay.LayoutView()
@@ -258,7 +276,7 @@ def render(json_path, image_path, width):
     view.set_config("text-lazy-rendering", "false")
     view.show_layout(layout, False)
     view.max_hier()
-    order = ("unit", "macro", "die", "scale", "interface", "pin", "clock", "text")
+    order = ("unit", "macro", "spare", "die", "scale", "interface", "pin", "clock", "text")
     for name in sorted(layers, key=lambda name: order.index(name.split()[0])):
         index, fill, frame = layers[name]
         node = lay.LayerPropertiesNode()
@@ -269,7 +287,7 @@ def render(json_path, image_path, width):
         node.name = name
         view.insert_layer(view.end_layers(), node)
 
-    frame = kdb.DBox(left - 2 * char, top - 6 * line, right, die[3] + TOP_MARGIN * px)
+    frame = kdb.DBox(left - 2 * char, top - 7 * line, right, die[3] + TOP_MARGIN * px)
     height = round(frame.height() / px)
     view.save_image_with_options(image_path, width, height, 0, 1, 1, frame, False)
     print(f"{image_path}: {width} x {height} px")

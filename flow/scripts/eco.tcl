@@ -147,20 +147,6 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-# The SRAM pins lie off the routing grid, and the router reads back its own jogs to them as
-# non-orthogonal wires (DRT-1010), so those nets are routed again as well.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
-    dict set nets [$net getName] $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 utl::info FLW 962 "[llength $changed] cells new, resized or moved, [dict size $nets] nets rerouted"
 
 global_route -end_incremental

@@ -9,3 +9,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+source [file join [file dirname [info script]] sram_bands.tcl]
+utl::info FLW 974 "[release_sram_output_loads] SRAM output loads released for legalization"

@@ -15,6 +15,9 @@ source [file join [file dirname $::env(POST_CTS_TCL)] clock_fanout.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] port_clock.tcl]
 pad_port_registers $::env(PORT_CLOCK_WINDOW)
 
+# clock gate enables
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_gate_enables.tcl]
+
 # The tree's buffers and the pads take their supplies here. Parasitics are estimated again after
 # that, since repair_timing refuses to start on the invalidated ones (EST-0104).
 global_connect

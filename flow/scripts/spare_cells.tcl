@@ -1,7 +1,9 @@
 # Spare cells for metal-only changes go in after global placement, in groups on a regular grid over
 # the rows. A grid point that falls in an SRAM or its keep-out moves to the free place of its square
-# nearest the point, and a square without room for a group has none. Detailed placement then
-# legalizes the groups with the rest.
+# nearest the point, and a square without room for a group has none. The bands in front of the SRAM
+# pins hold the SRAM output loads and take no group, so a group in an SRAM channel stands in its
+# middle rows.
+source [file join [file dirname [info script]] sram_bands.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -20,6 +22,19 @@ set segments [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set ::spare_keepouts {}
+foreach band [sram_pin_bands] {
+  lappend ::spare_keepouts [lindex $band 1]
+}
+
+proc band_free {left bottom right top} {
+  foreach box $::spare_keepouts {
+    lassign $box x_low y_low x_high y_high
+    if {$left < $x_high && $x_low < $right && $bottom < $y_high && $y_low < $top} { return 0 }
+  }
+  return 1
 }
 
 proc row_free {segments y left right} {
@@ -50,6 +65,7 @@ proc group_place {segments core row_height site_width group_rows group_width sea
         }
       }
       if {!$fits} continue
+      if {![band_free $x $y [expr {$x + $group_width}] [expr {$y + $group_rows * $row_height}]]} continue
       set distance [expr {hypot($x + $group_width / 2 - $cx, $y + $group_rows * $row_height / 2 - $cy)}]
       if {$best eq "" || $distance < $best_distance} {
         set best [list $x $y]
@@ -82,10 +98,12 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 }
 set clock_net [$clock_port getNet]
 
+# The groups are FIRM, so that legalization moves other cells out of their way and the grid keeps
+# its pitch. Legalizing them with the rest moved the mean spacing along the columns by 1.4 um.
 proc new_cell {block db master name x y} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   return $inst
 }
 
