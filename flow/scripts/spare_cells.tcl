@@ -19,9 +19,11 @@ set step_y [expr {[$core dy] / $rows}]
 
 # row segments by their lower edge
 set segments [dict create]
+set ::spare_row_orient [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set ::spare_row_orient [$box yMin] [$row getOrient]
 }
 
 set ::spare_keepouts {}
@@ -49,7 +51,8 @@ proc row_free {segments y left right} {
 # A group takes three rows, flops in the first, gates in the second, ties and diodes in the third.
 set group_width [ord::microns_to_dbu $::env(SPARE_GROUP_WIDTH)]
 set group_rows 3
-set search [ord::microns_to_dbu 2]
+# FIRM groups are never legalized, so they start on whole sites.
+set search [expr {max(1, [ord::microns_to_dbu 2] / $site_width) * $site_width}]
 
 proc group_place {segments core row_height site_width group_rows group_width search x0 y0 x1 y1 cx cy} {
   set best {}
@@ -99,10 +102,14 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 set clock_net [$clock_port getNet]
 
 # The groups are FIRM, so that legalization moves other cells out of their way and the grid keeps
-# its pitch. Legalizing them with the rest moved the mean spacing along the columns by 1.4 um.
+# its pitch. Legalizing them with the rest moved the mean spacing along the columns by 1.4 um. Each
+# cell takes its row's orientation, which the legalizer would otherwise have given it.
 proc new_cell {block db master name x y} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient [dict get $::spare_row_orient $y]
   $inst setLocation $x $y
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
   $inst setPlacementStatus FIRM
   return $inst
 }
