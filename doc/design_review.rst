@@ -143,3 +143,38 @@ The plan for release 1.1, spare cells and a metal-only ECO stage, had a reading 
      - The trial is a small real change to one control register's next state, STATUS.ERROR_SEEN, with its RTL and bench changes in the eco/ patches. It is not released.
      - the trial's full sign-off with the patched bench, whose only miss is the SRAM output capacitance that it inherits from the start database (runs/17-metal-eco-trial.rst)
 
+
+Completion of release 1.1
+-------------------------
+
+The first build with spares failed sign-off on one SRAM output's capacitance (runs/16-spare-signoff.rst). The plan that completed the release had a reading of its own, hunting steps that fail in practice with this flow and floorplan. The four faults below were fixed in the plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The spare script placed a group anywhere free in its own square, so ten groups (``spare_x06y01`` to ``spare_x09y01`` in the delay channel, ``spare_x00y06`` to ``spare_x02y06`` and ``spare_x07y06`` to ``spare_x09y06`` before the pins of ``u_table1`` and ``u_capture_stimulus``) stood in front of SRAM pins. A shift along the row fails, since the pins span 3 to 593 um of the 596 um macro, and a band wider than 6 rows leaves the 15-row delay channel no room, so channel cells end about 200 um from a group.
+     - serious
+     - A band of rows along each SRAM pin edge is closed to spares, and a group in a channel stands in its middle rows. The spread bound stays. The band is five rows, because six leave the channel groups only the middle three rows and stretch the grid's mean spacing along the columns to 150.6 um.
+     - ``spare_groups.rpt`` of the release build, the spare check on its signed database and its electrical check (runs/18-release-1.1.rst)
+   * - F2
+     - A clock gate per spare group with its enable tied off leaves a spare flop used by an ECO without a clock edge, because the metal-only stage never rewires a clock. Joining flops to leaves after the tree puts a ninth sink on an 8-sink net. Gating would also save little.
+     - serious
+     - Both options struck. The spare flops stay clocked and balanced (E1). The only change allowed is fewer flops, at least one per group, made only if the clock power split shows the flops' own share worth it.
+     - the clock power split in runs/18-release-1.1.rst, where the spare flops' own clock pins are 3% of the rise and one flop per group would save about 0.06 mW of clock power, so each group keeps two; the trial's ``make eco-trial`` sign-off on the release build
+   * - F3
+     - ``--record`` on the ``--release`` run leaves the fresh ``make signoff`` comparing against the committed record of 1.0, which the spares move past 2% (cell area +3.1%, power +6.3%), so it fails whatever the fixes achieve, and the release verdict then skips the comparison.
+     - serious
+     - A fresh ``make signoff SIGNOFF_ARGS=--record``, then ``--release`` without it, which compares the renewed record. The renewed file is committed. The trial records under its own name.
+     - both verdicts of the release build, the record compared in the second (runs/18-release-1.1.rst)
+   * - F4
+     - A larger repair margin does not move the SRAM outputs. The closing ECO's repair saw the flow's estimate under its bar while the sign-off extraction read 61 fF, and its rerouting of every SRAM net, the workaround for DRT-1010, then made 65.8 fF.
+     - serious
+     - Each used SRAM output's loads are held in the band in front of its pin through global placement, before the tree and legalization. The closing ECO reroutes only the nets it changed. Loads are judged on the sign-off extraction after the last route of those nets, at 90% of the macro's limit.
+     - the electrical check of the release build and ``make sram-loads`` in its ``make signoff``, with the ten largest SRAM output loads before and after (runs/18-release-1.1.rst)

@@ -82,14 +82,16 @@ Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_
 Spare cells
 -----------
 
-From release 1.1, which is built but not yet signed off, the macro carries 70 groups of spare cells on a grid of 147.4 by 141.75 um, with no standard cell more than about 110 um from a group (specification, section Spare cells). Each group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a 2-to-1 multiplexer, an XNOR2, a buffer of drive 4, two scan flops with reset and two antenna diodes, with their ties. The listing of every spare cell, with its kind, group and location, is ``spare_listing.txt`` among the views.
+From release 1.1 the macro carries 70 groups of spare cells on a grid of 147.4 by 141.75 um, with no standard cell more than about 110 um from a group (specification, section Spare cells). Each group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a 2-to-1 multiplexer, an XNOR2, a buffer of drive 4, two scan flops with reset and two antenna diodes, with their ties. The listing of every spare cell, with its kind, group and location, is ``spare_listing.txt`` among the views.
 
-The spare gates' inputs are tied low and their outputs are open. The spare flops sit on ``core_clk`` as leaves of the macro's clock tree, with data, scan data and scan enable tied low and reset tied high, so that they hold 0. They are not on a scan chain, and a register built from one is not scanned. The views time them like every other flop.
+No group stands in the five rows in front of an SRAM's pin edge, which hold the SRAM read registers. In the three SRAM channels, groups stand in the middle rows between those bands. Every spare cell is FIRM in the database.
+
+The spare gates' inputs are tied low and their outputs are open. The spare flops sit on ``core_clk`` as leaves of the macro's clock tree, with data, scan data and scan enable tied low and reset tied high, so that they hold 0. They are not on a scan chain, and a register built from one is not scanned. The views time them like every other flop. Most functional registers sit behind clock gates, so the spare flops share leaves of the ungated tree with few other sinks, and most groups have a leaf buffer of their own. That, not the flops' own clock pins, is most of what the spares cost in clock power (runs/18-release-1.1.rst).
 
 Metal-only changes
 ------------------
 
-A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. ``make eco-trial`` runs the procedure on the signed database, and its trials are recorded in runs/17-metal-eco-trial.rst.
+A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. ``make eco-trial`` runs the procedure on the signed database from end to end, with the trial's own sign-off and its scan shift simulation, and ``make eco-trial-layout`` then runs the stricter antenna deck and the kit's extra DRC deck on its GDS. The trials are recorded in runs/17-metal-eco-trial.rst and runs/18-release-1.1.rst.
 
 1. The RTL, bench and document changes are written as patches in ``eco/NAME`` and applied to a copy, so that the released files stay as they are and the start database can be rebuilt.
 2. The copy is synthesized with the flow's own script, in a variant of its own.

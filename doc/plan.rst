@@ -505,22 +505,24 @@ The outline is a rectangle 1.3 times as wide as it is tall, sized for 54% utiliz
 .. figure:: ../runs/units.png
    :width: 100%
 
-   Standard cells by unit on the final database before the ECO stage, which keeps the synthesis hierarchy, with the SRAMs named, the pins of each interface on their edge and the clock entry marked (``make picture-units`` on the build of runs/11-fresh-signoff.rst; the release build of runs/15-release-signoff.rst draws it byte for byte the same).
+   Standard cells by unit on the final database before the ECO stage, which keeps the synthesis hierarchy, with the SRAMs named, the pins of each interface on their edge, the clock entry marked and the spare groups in black (``make picture-units`` on the release build of runs/18-release-1.1.rst).
 
 The macros, pins and clock entry stand where the table puts them. The logic is placed without fences, and the placer arranged it by connectivity. The crossover fills the left half between the calibration pins and the table pair, and the equalizer the lower centre above the DDS pins. The tap update and stimulus line sit under the capture pair at the upper right, beside the capture logic that they feed, and the deviation stage lies between the table pair and the AHB bridge. The register file spreads along its loads, through the deviation stage and under the bridge. The output stage keeps two clusters, at the DDS pins and at the sigma-delta pins.
 
 The clock enters at the lower-left corner. The tree must reach the crossover and equalizer, about two thirds of the flops, within 2.7 ns of insertion delay and 0.6 ns of skew, and every core port register must arrive within 0.15 ns of the mean at the slow corner.
 
-The tree is the stock builder's, with leaf clusters of at most 8 and buffers every 200 um from the root, followed by three steps of the project's own. Any clock net left with more than 8 loads is split behind copies of its driver, the port registers that arrive early get a buffer or delay cell in front of their clock pins until they lie within 0.1 ns of the mean, and timing is repaired against the port budgets counted from the built tree. Routing can move a port register after the mean by some 0.05 ns more, so the ECO stage on the routed database moves any port register over 0.13 ns after the mean, by the sign-off extraction, one buffer up the tree. A trunk from the entry to region taps was built as well and gave less insertion delay but more skew, with the DDS port registers late (runs/07-clock-trunk.rst), so it is kept only as an option.
+The tree is the stock builder's, with leaf clusters of at most 8 and buffers every 200 um from the root, followed by four steps of the project's own. Any clock net left with more than 8 loads is split behind copies of its driver, the port registers that arrive early get a buffer or delay cell in front of their clock pins until they lie within 0.1 ns of the mean, clock gate enables are buffered, and timing is repaired against the port budgets counted from the built tree. The builder moves each clock gate to the middle of its registers, up to 660 um from the cell that drives its enable, which left a ``sg13g2_nor3_1`` driving 172 um of wire to the coefficient gate of ``g_xover[1]``, the worst setup path of release 1.0 and of the first build with spares. So every enable whose driver stands more than 50 um from its gate gets a ``sg13g2_buf_4`` beside the driver, which takes the long wire. Routing can move a port register after the mean by some 0.05 ns more, so the ECO stage on the routed database moves any port register over 0.13 ns after the mean, by the sign-off extraction, one buffer up the tree. That stage reroutes only the nets whose cells it changed, so the SRAM wires of the routed database stay as the router left them. A trunk from the entry to region taps was built as well and gave less insertion delay but more skew, with the DDS port registers late (runs/07-clock-trunk.rst), so it is kept only as an option.
 
 The complement registers load only the delay line's pair registers in the channel between the delay SRAMs, while their inputs come from the crossover above the pair. They are held at the channel's open end through global placement, one to a row, because placed inside the channel their inputs would have to be routed round the upper SRAM.
+
+The loads of every used SRAM output, its read registers, are held through global placement in a band of five rows in front of the macro's pin edge, past the keep-out, each packed along the rows as near its pin as the band allows, and then legalized with the rest. Left to the placer, the delay line's read registers were drawn up to 170 um along the channel toward their own loads, and an SRAM output then carried 66 fF against the macro's limit of 64 fF (runs/16-spare-signoff.rst). Each SRAM output must stay within 90% of that limit at sign-off. Both channels have 15 free rows, so the two bands leave five in the middle.
 
 Signals route on Metal1 to Metal5. The power grid uses the Metal1 rails, vertical TopMetal1 stripes over the whole core, and horizontal Metal5 stripes only in macro grids over the SRAMs, where they cross each SRAM's Metal4 supply pins. TopMetal2 stays free for the chip. Static IR drop must stay within 3% on each rail.
 
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.1 the macro carries spare cells, so that a fault found in the chip's verification or on silicon can be mended in the metal and via layers alone. They stand in groups on a regular grid over the rows. The core is divided into 10 by 8 squares of 147.4 by 141.75 um, under the pitch of 150 um that keeps every standard cell within about 110 um of a group, and each square gets one group at the place nearest its centre where three rows are free over 40 um. A square whose centre falls in an SRAM or its 10 um keep-out has its group moved into the channel or beside the macro, and a square with no such room has none. Ten squares lie wholly under SRAMs, so 70 groups are placed.
+From release 1.1 the macro carries spare cells, so that a fault found in the chip's verification or on silicon can be mended in the metal and via layers alone. They stand in groups on a regular grid over the rows. The core is divided into 10 by 8 squares of 147.4 by 141.75 um, under the pitch of 150 um that keeps every standard cell within about 110 um of a group, and each square gets one group at the place nearest its centre where three rows are free over 40 um, outside the bands in front of the SRAM pins. A square whose centre falls in an SRAM or its 10 um keep-out has its group moved beside the macro or into the channel, where it stands in the five rows between the two bands, and a square with no such room has none. A band of six rows would leave a channel group exactly the middle three, but the channel groups then stretch the columns of the grid to a mean spacing of 150.6 um. Ten squares lie wholly under SRAMs, so 70 groups are placed.
 
 Every group holds the same mix, chosen from the cell usage of the release 1.0 netlist and from what a typical fix needs.
 
@@ -558,9 +560,11 @@ Every group holds the same mix, chosen from the cell usage of the release 1.0 ne
      -
      - the ties of the group, 7 pins each at most
 
-Spare cells are named ``spare_xCCyRR_KIND_N`` after the column and row of their square. They are inserted after global placement and legalized with the other cells before the tree is built. Every gate input and the data, scan data and scan enable pins of the flops are tied low through the group's ties, and the flops' resets are tied high. Gates, ties and diodes are dont_touch. The flops are left free of dont_touch and hang on ``core_clk`` before the tree is built, so that the tree clusters and balances them as sinks and a fix never adds a load to a leaf. A fix rewires only data, output and reset pins. The spare flops are of the scan type but stand outside the chains, whose lengths are those of 1.0, and a register made from one is not scanned.
+Spare cells are named ``spare_xCCyRR_KIND_N`` after the column and row of their square. They are inserted after global placement as FIRM cells, so that legalization moves other cells out of their way and the grid keeps its pitch. Legalized with the rest, the groups of the first build with spares had moved enough to stretch the mean spacing along the columns by 1.4 um. Every gate input and the data, scan data and scan enable pins of the flops are tied low through the group's ties, and the flops' resets are tied high. Gates, ties and diodes are dont_touch. The flops are left free of dont_touch and hang on ``core_clk`` before the tree is built, so that the tree clusters and balances them as sinks and a fix never adds a load to a leaf. A fix rewires only data, output and reset pins. The spare flops are of the scan type but stand outside the chains, whose lengths are those of 1.0, and a register made from one is not scanned.
 
-The 70 groups hold 1,400 cells and 19,559 um2. On the signed database of the build of runs/16-spare-signoff.rst that is 2.57% of the standard-cell area, fill left out, within the 1 to 3% planned; the farthest standard cell lies 103.8 um from a group, and the groups stand 147.6 um apart along the rows and 148.2 um along the columns on average. ``scripts/check_spares.py`` measures the mix, ties, clock, spread and area on the signed database. The spares cost 2.7 mW of clock power on the workload, because the 140 spare flops are sinks of the tree.
+The 70 groups hold 1,400 cells and 19,559 um2. On the signed database of release 1.1 (runs/18-release-1.1.rst) that is 2.56% of the standard-cell area, fill left out, within the 1 to 3% planned. The farthest standard cell lies 106.9 um from a group, and the groups stand 147.4 um apart along the rows and 149.9 um along the columns on average. ``scripts/check_spares.py`` measures the mix, ties, clock, spread and area on the signed database.
+
+The spares cost 2.5 mW of clock power on the workload. Their flops' own clock pins are 0.08 mW of it. The rest is tree, because most functional registers sit behind clock gates while the spare flops hang on the ungated register tree, which has few other sinks near a group, so most groups get a leaf buffer of their own. That cost follows the number of groups. One flop per group would save about 0.5 mW in all and halve the new state that a fix can take from one group, so each group keeps two.
 
 The metal-only ECO procedure that uses them is given in the integration notes, section Metal-only changes.
 

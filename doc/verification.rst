@@ -207,10 +207,13 @@ Own checks
      - the listing of every register, flow clone and buffer of the broadcasts, none of the registers over 24 loads and no group empty
      - the netlist of ``make broadcast-fanout-bad``, run by hand (``FAIL: u_crossover/g_multiplier[0].u_tap/broadcast_q[3]$_DFF_PN0_ drives 30 loads, more than 24``, exit 1), not in a target
    * - ``scripts/count_markers.py``
-     - no marker of the kit's extra DRC rules (``make drc-extra``), and a report that reads to its end
+     - no marker of the kit's extra DRC rules (``make drc-extra``) or of the stricter copy of its antenna deck (``make antenna-strict``, ``scripts/run_antenna_strict.sh``), and a report that reads to its end
      - a report with one Metal1 spacing marker (``make drc-extra-bad``)
+   * - ``scripts/report_sram_loads.tcl``
+     - the load on every used SRAM output at the slow corner, on the signed database with the sign-off extraction, within 90% of the macro's limit of 64 fF, listed with the setup slack of its read path (``make sram-loads``, in ``make signoff``)
+     - the signed database with the sign-off extraction's capacitances made three times as large (``make sram-loads-bad``, in ``make signoff``), and the sign-off data of the build of 5d5d6dd, run by hand, where two outputs carry 65.82 and 63.73 fF
    * - ``scripts/check_spares.py``
-     - every spare group holds the planned mix, gates, ties and diodes are dont_touch and the flops are not, every spare input is tied in its own group at the right level, every spare flop is on the ``core_clk`` tree, no standard cell lies more than 110 um from a group, no group more than 150 um from its nearest neighbour, and spare area is 1 to 3% of the standard-cell area (fill left out). It also writes the spare listing of the views
+     - every spare group holds the planned mix, gates, ties and diodes are dont_touch and the flops are not, every spare input is tied in its own group at the right level, every spare flop is on the ``core_clk`` tree, no standard cell lies more than 110 um from a group, the groups stand at most 150 um apart on average along the rows and columns of the grid, and spare area is 1 to 3% of the standard-cell area (fill left out). It also writes the spare listing of the views
      - the placed database with every other column of groups removed, one spare gate free of dont_touch and one spare flop off the clock (``make check-spares-bad``)
    * - ``scripts/check_floorplan.py``, scan group, and ``scripts/run_scan_shift.sh``
      - both leave the spare flops out of the scan flops by name and print their count, and then hold every other scan flop to a chain
@@ -230,10 +233,9 @@ Not checked
 - The broadcast check finds the registers by name. A copy that the resizer made under another name would not be listed.
 - Equivalence of the whole netlist to the RTL. The sign-off's rtl check leaves 3 of 14,025 compare points, the top partial product bit of three multipliers, to 20,000 random cycles.
 - Hold timing of the shift paths in simulation. The scan shift simulation is two-state with zero delay, so it checks connectivity and shift order only.
-- On the build with spare cells (runs/16-spare-signoff.rst): the kit's extra DRC deck, the stricter antenna probe and ``make views`` were not run, and the sign-off's electrical check failed on one SRAM output.
 - The patch program proves function only. It knows no timing, placement or fanout when it picks cut points, so a patch can start from a late net (the first trial missed setup so), and the stage then moves a load off a net at the fanout limit to another net of the same buffer tree.
 - A spare flop taken for a new register has no scan. The patch program does not check that the register it replaces needs none.
 
-One probe beyond the sign-off was run by hand and is not part of any target: the kit's antenna deck, changed so that a net's small diodes give it no credit and only a diode over 0.16 um2 protects it, found nothing in any category in the GDS after the ECO stage of the build of runs/10-port-register-eco.rst (16 minutes in KLayout). The sign-off's antenna check and the router's own passed as well.
+From release 1.1 on, ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on a GDS and counts its markers (runs/18-release-1.1.rst). Before that, the same probe was run by hand: the kit's antenna deck, changed so that a net's small diodes give it no credit and only a diode over 0.16 um2 protects it, found nothing in any category in the GDS after the ECO stage of the build of runs/10-port-register-eco.rst (16 minutes in KLayout). The sign-off's antenna check and the router's own passed as well.
 
 Gate-level simulation of the synthesized and final netlists passes every run from three random starts and from all ones, after a testbench fault was fixed that only random starts exposed (runs/04-first-signoff.rst). ``scripts/run_scan_shift.sh`` shifts a distinct pattern through all eight chains of the placed netlist, with the lengths traced from the database (531 and 530 flops), and fails with ``--scan-enable-low`` or a wrong ``--expect``. ``scripts/run_reset_x.sh`` runs Icarus from unknown resets and finds every output known after reset, and fails with ``+no_core_reset``.

@@ -31,4 +31,4 @@ The same target ran again on the signed GDS of the release build (runs/15-releas
 
 It took 90 minutes, at most 2.4 GB, and found no marker.
 
-Not run: the density rules, since the block carries no fill and density is judged at the chip (integration notes, section Metal fill), and the antenna deck in this run (the sign-off's antenna check and a stricter copy of the kit's antenna deck are recorded in runs/11-fresh-signoff.rst).
+Not run: the density rules, since the block carries no fill and density is judged at the chip (integration notes, section Metal fill), and the antenna deck in this run (the sign-off's antenna check is recorded in runs/11-fresh-signoff.rst). An earlier version of this record placed a run of a stricter copy of the kit's antenna deck in runs/11, which does not hold one. That probe was run by hand on the build of runs/10-port-register-eco.rst (verification document, section Not checked), and from release 1.1 on it runs as ``make antenna-strict`` (runs/18-release-1.1.rst).

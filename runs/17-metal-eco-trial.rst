@@ -171,3 +171,5 @@ Every check that judges the change passed: frozen (base layers, ports, pins, pin
 Not checked: the trial's stricter antenna probe and the kit's extra DRC deck, the scan shift simulation of the ECO netlist, and a trial on a signed-off start database. The make target as a whole (``make eco-trial``) ran through the patch step in the third try and stopped at the stage's bug; the stage, report, GDS, comparison and sign-off steps were then run by hand with the target's own commands.
 
 
+
+The trial on the signed database of release 1.1, run by ``make eco-trial`` from end to end with its scan shift simulation, the stricter antenna deck and the kit's extra DRC deck on its GDS, is recorded in runs/18-release-1.1.rst.

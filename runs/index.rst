@@ -246,6 +246,36 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 65.9%
+   * - SRAM read registers before their pins, FIRM spare groups, fresh make signoff (runs/18-release-1.1.rst)
+     - 14df2c2
+     - detailed placement, stopped (DPL-0006, 1,400 spare cells off the sites); CI's grid check failed (PSM-0069)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 42,077
+     - not read
+   * - release 1.1: fresh make signoff with the locked limits compared, and --release (runs/18-release-1.1.rst)
+     - 4300ff5
+     - GDS after the ECO, sign-off PASS and release PASS with the renewed record compared, own scripts passed
+     - +0.302
+     - 0.0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 66.1%
+   * - metal-only ECO trial on the release database, make eco-trial (runs/18-release-1.1.rst)
+     - 4300ff5
+     - ECO and GDS, sign-off PASS, scan shift passed
+     - +0.302
+     - 0.0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 42,077
+     - 66.1%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 
