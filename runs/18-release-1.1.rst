@@ -7,7 +7,7 @@ Changes
 -------
 
 - The loads of every used SRAM output, 260 read registers, are held through global placement in a band of five rows in front of their macro's pin edge, past the keep-out, each as near its pin as the band allows (``flow/scripts/sram_output_loads.tcl``), and are released for legalization after it. In the first build the placer had drawn the delay line's read registers up to 172 um along the channel. After legalization in this build every SRAM output's register lies within 46 um of its pin.
-- The bands take no spare group (``flow/scripts/sram_bands.tcl``, ``flow/scripts/spare_cells.tcl``). The groups in the three channels therefore stand in the five middle rows, which are the channel's rows 7 to 9 of 15 in the delay channel and rows 5 to 7 in the table and capture channels, each group on the three rows nearest its square's centre. A band of six rows leaves those groups exactly the middle three, but the grid's mean spacing along the columns then reads 150.6 um against the plan's 150, so the band is five rows.
+- The bands take no spare group (``flow/scripts/sram_bands.tcl``, ``flow/scripts/spare_cells.tcl``). The groups in the three channels therefore stand in the five middle rows, which are rows 7 to 9 of the delay channel's 15 and rows 5 to 7 of the table and capture channels' 15, counted from 0 at the lower SRAM, each group on the three rows nearest its square's centre. A band of six rows leaves those groups exactly the middle three, but the grid's mean spacing along the columns then reads 150.6 um against the plan's 150, so the band is five rows.
 - The groups are FIRM, so that legalization moves the other cells out of their way and the grid keeps its pitch. In the first build, legalization had moved the groups enough to stretch the mean spacing along the columns by 1.4 um.
 - Every clock gate whose enable driver stands more than 50 um from it after the tree gets a ``sg13g2_buf_4`` beside the driver (``flow/scripts/clock_gate_enables.tcl``). 24 of the 31 gates got one.
 - The closing ECO reroutes only the nets whose cells it changed. The routed database's SRAM wires are no longer destroyed and routed again. A trial of this on the final database of the first build routed with no DRT-1010, and so did this build.
@@ -24,7 +24,7 @@ The first fresh build of 14df2c2 stopped in detailed placement after 21 minutes:
     spare_x00y00_a21oi_1_0
    [ERROR DPL-0033] detailed placement checks failed.
 
-Its CI run failed in the placement report's grid check at the same time, with ``PSM-0038 Unconnected shape on net VDD`` on every spare group and ``FAIL: check_power_grid VDD: PSM-0069``. As PLACED cells, the spares had been moved onto the sites and flipped to their rows' orientation by the legalizer. As FIRM cells they kept the 2 um search step of the group placement, which is not a multiple of the 0.48 um site, and the R0 orientation in every row. The grid check in floorplanning mode judges FIRM cells and ignores PLACED ones, so it saw the flipped rails. Commit 4300ff5 steps the search by whole sites and gives each spare cell its row's orientation. On the same input, the grid check then reported every shape connected, and detailed placement and check_placement passed.
+Its CI run failed in the placement report's grid check at the same time, with ``PSM-0038 Unconnected shape on net VDD`` on every spare group and ``FAIL: check_power_grid VDD: PSM-0069``. As PLACED cells, the spares had been moved onto the sites and flipped to their rows' orientation by the legalizer. As FIRM cells they kept the 2 um search step of the group placement, which is not a multiple of the 0.48 um site, and the R0 orientation in every row. In every other row their rails were therefore the wrong way up. The same grid check had passed the PLACED groups of the first build with spares, which stood at the same places, so in floorplanning mode it judged only the FIRM cells, as far as these two runs show. Commit 4300ff5 steps the search by whole sites and gives each spare cell its row's orientation. With the mended script, groups inserted into the placed database of the first build with spares gave a grid check with every shape connected, and detailed placement and check_placement passed.
 
 Fresh sign-off
 --------------
@@ -58,6 +58,20 @@ Every project script in ``make signoff`` passed: latency (25 cycles at D = 8 and
    SIGNOFF PASS modulation_engine: 32 passed; not applicable: frozen, levels
 
 The renewed ``runs/signoff.csv`` is committed with this record.
+
+``make views`` on the same build wrote the hand-off views into ``build/views/base`` in 22 minutes. The view check passed (the largest difference of a port arc against the signed timing was 2.4 ps, at ``sdm_offset[2]`` at the slow corner), and so did the clone listing, the LEF check and the stage-slack table. The spare listing gives each of the 1,400 spare cells with its kind, group and place, and a count by kind. It begins as follows, with the database's path shortened:
+
+::
+
+   # spare cells of .../base_eco/6_final.odb, written by scripts/check_spares.py
+   cell kind group x_um y_um
+   spare_x00y00_a21oi_1_0 sg13g2_a21oi_1 spare_x00y00 74.40 79.38
+   spare_x00y00_buf_4_0 sg13g2_buf_4 spare_x00y00 87.84 79.38
+   spare_x00y00_diode_0 sg13g2_antennanp spare_x00y00 71.52 83.16
+   spare_x00y00_diode_1 sg13g2_antennanp spare_x00y00 72.96 83.16
+   spare_x00y00_flop_0 sg13g2_sdfrbpq_1 spare_x00y00 63.84 75.60
+   spare_x00y00_flop_1 sg13g2_sdfrbpq_1 spare_x00y00 80.64 75.60
+   ...
 
 .. list-table:: Worst slack in ns at sign-off, setup and hold
    :header-rows: 1
@@ -300,6 +314,11 @@ From ``spare_groups.rpt`` of this build, the ten groups whose squares have free 
 
    Standard cells by unit with the spare groups in black, on the final database of this build before the closing ECO (``make picture-units``).
 
+Layout decks beyond the sign-off
+--------------------------------
+
+``make drc-extra`` ran the kit's extra DRC deck on the signed GDS (SHA-1 ``70a3caed``) in 87 minutes at 4 threads, beside other runs: ``272 rules in build/drc-extra/maximal.lyrdb`` and ``PASS: no marker``. ``make antenna-strict`` ran the stricter copy of the kit's antenna deck on the same GDS in 910 s: ``31 rules``, ``PASS: no marker``. The density rules were not run, since the block carries no fill.
+
 Metal-only trial on the release database
 ----------------------------------------
 
@@ -346,6 +365,8 @@ Its 17 figures went into ``runs/signoff.csv`` under the trial's own name, beside
      - 8 chains of 534, as in the release, with the 140 spare flops left out, the new register among them
    * - power on the workload
      - 59.78 mW, clock 22.36 mW
+
+The two decks of ``make eco-trial-layout`` were then run on the trial's GDS (SHA-1 ``7b740065``), each by its own target with the same arguments, side by side: the stricter antenna deck in 909 s (``31 rules``, ``PASS: no marker``) and the kit's extra DRC deck in 84 minutes (``272 rules``, ``PASS: no marker``).
 
 The frozen check's ``cells_removed 1`` is ``spare_x05y06_sg13g2_tielo_1``. The patch took all seven pins of its tie net, so the stage removed the net ``spare_x05y06_tielo_net_1`` (the one net removed in the wiring comparison) and left the tie where it was. The trial's DEF keeps it as ``spare_x05y06_sg13g2_tielo_1 sg13g2_tielo + FIXED ( 802560 933660 ) N``, and the frozen check's own instance lists of the start and the final layout both hold it at 802.56, 933.66 um, which is why base layers passed. Its netlist of the final layout writes it with no connection, ``sg13g2_tielo spare_x05y06_sg13g2_tielo_1 ();``, and that is the only instance with no connection that the start netlist lacks. So the figure counts as removed a cell that stays placed and unconnected, which the metal-only stage intends. The third trial of runs/17-metal-eco-trial.rst printed the same figure for the same tie.
 

@@ -14,11 +14,11 @@ The block is signed off and released as 1.1 at commit 4300ff5 (runs/18-release-1
 | 1.1, first build | 5d5d6dd | 1.0 and 70 spare groups (1,400 cells), same footprint and abstract | SIGNOFF FAIL, electrical (one SRAM output, 65.82 fF of 64); spare check failed | not run | runs/16-spare-signoff.rst |
 | 1.1 | 4300ff5 | 1.0 and 70 spare groups, SRAM read registers before their pins, the metal-only ECO stage | SIGNOFF PASS, 132 minutes, every own script passed | SIGNOFF PASS, record compared | runs/18-release-1.1.rst |
 
-Each release builds from its own commit: clone the repository, `git checkout 4300ff5` for 1.1 or `git checkout a1f21b1` for 1.0, then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and the README of its commit gives its figures. `runs/signoff.csv` holds the record of 1.1 and of its metal-only trial; the commit of 1.0 holds the record of 1.0. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later build compares with the abstract it builds.
+Each release builds from its own commit: clone the repository, `git checkout 4300ff5` for 1.1 or `git checkout a1f21b1` for 1.0, then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and the README of its commit gives its figures. `runs/signoff.csv` holds the record of 1.1 and of its metal-only trial. Commit 4300ff5 still holds the record of 1.0, so its release run used `make signoff SIGNOFF_ARGS=--record`; the later commits change only documents, records and pictures, and their plain `make signoff` rebuilds 1.1 and compares the record of 1.1. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later build compares with the abstract it builds.
 
 ## Closed and open
 
-Closed in release 1.1: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes, with every SRAM output within 90% of the macro's capacitance limit; `signoff/pending` is empty. The metal-only trial on the release database gave SIGNOFF PASS (runs/18-release-1.1.rst). Release 1.0 closed the same targets without spares.
+Closed in release 1.1: every target of the statement of work and every bound of the plan after routing, at every corner and in both modes, with every SRAM output within 90% of the macro's capacitance limit; `signoff/pending` is empty. The kit's extra DRC deck, which the sign-off leaves out above 10,000 cells, and the stricter copy of its antenna deck found no marker on the release GDS. The metal-only trial on the release database gave SIGNOFF PASS (runs/18-release-1.1.rst). Release 1.0 closed the same targets without spares.
 
 Open:
 
@@ -54,7 +54,7 @@ From the release run of 1.1, runs/18-release-1.1.rst, at commit 4300ff5, unless 
 | Static IR drop | at most 3% per rail | 0.157% on VDD, 0.122% on VSS, fed only at the crossings of the assumed chip TopMetal2 straps (20 um wide, 300 um pitch per net) |
 | Grid current density | technology LEF's DC limits | worst 22% of the limit, on Metal1; TopMetal1 at 2.0% (`scripts/current_density.py`) |
 | SRAM output load | at most 90% of the macro's 64 fF (plan) | 56.39 fF, 88%, at `u_table0` A_DOUT[22] (`scripts/report_sram_loads.tcl`) |
-| DRC, LVS, antennas, routing | clean | clean (sign-off's main deck; extra deck DRC_EXTRA_RESULT; density rules not run, since the block carries no metal fill) |
+| DRC, LVS, antennas, routing | clean | clean (sign-off's main deck; extra deck with no marker on the release GDS; density rules not run, since the block carries no metal fill) |
 | Scan | 8 chains | 8 chains of 534 flops shift in simulation, the 140 spare flops outside them (`scripts/run_scan_shift.sh`) |
 | Cells | about 31,000 estimated at 6 taps; 42,077 planned at 4 taps (specification, section Size) | 42,077 logic cells at 4 taps, and 1,400 spare cells |
 | Outline | 1.3:1, 54% starting utilization; die area goal at most 1,728,400 um2 | 1494.24 x 1156.68 um die (1,728,358 um2), 66.1% of the core after routing, SRAMs included (flow report) |
@@ -98,7 +98,7 @@ From the fresh builds of 1.0 (runs/15-release-signoff.rst), of 5d5d6dd (runs/16-
 
 The old worst path, from `u_ahb_bridge/core_address[5]` to the enable of the coefficient clock gate of `g_xover[1]`, went from +0.131 (1.0) and +0.019 ns (5d5d6dd) to +0.863 ns, because its enable now has a buffer beside its driver. Of the 2.53 mW of added clock power, the spare flops' own clock pins take 0.084 mW, and the rest is tree that the ungated spare groups need, leaf buffers and wire. One flop per group would save about 0.5 mW in all, so each group keeps two (runs/18-release-1.1.rst).
 
-A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` builds it from the spares on the signed database, in the metal and via layers only, and judges it with its own sign-off configuration (integration notes, section Metal-only changes). On the release database, `make eco-trial` built STATUS.ERROR_SEEN from 10 spare cells (9 gates and a flop) in 43.5 minutes with no step run by hand, and its sign-off gave SIGNOFF PASS (30 passed), with frozen base layers, equivalence, the patched bench, timing at every corner (new register D +3.221 ns setup at slow, +0.306 ns hold at fast), antenna, DRC and LVS; the scan shift simulation of its database passed with 8 chains of 534. TRIAL_LAYOUT_RESULT (runs/18-release-1.1.rst).
+A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` builds it from the spares on the signed database, in the metal and via layers only, and judges it with its own sign-off configuration (integration notes, section Metal-only changes). On the release database, `make eco-trial` built STATUS.ERROR_SEEN from 10 spare cells (9 gates and a flop) in 43.5 minutes with no step run by hand, and its sign-off gave SIGNOFF PASS (30 passed), with frozen base layers, equivalence, the patched bench, timing at every corner (new register D +3.221 ns setup at slow, +0.306 ns hold at fast), antenna, DRC and LVS; the scan shift simulation of its database passed with 8 chains of 534. On its GDS, the stricter antenna deck and the kit's extra DRC deck found no marker (runs/18-release-1.1.rst).
 
 ## Release details
 
@@ -107,8 +107,8 @@ A metal-only change is written as patches in `eco/NAME`, and `make eco-trial` bu
 | Commit | a1f21b1 | 4300ff5 |
 | `make signoff` | fresh clone, empty build folder, locked limits compared, 8 threads, 135 minutes: SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, record), own scripts passed, `runs/signoff.csv` renewed with `--record` | fresh clone, empty build folder, locked limits compared, 8 threads, 132 minutes: SIGNOFF PASS (31 passed; not applicable: frozen, levels, record), own scripts passed, `runs/signoff.csv` renewed with `--record` |
 | `signoff run --release` | on the same build: SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) | on the same build, the renewed record compared: SIGNOFF PASS (32 passed; not applicable: frozen, levels) |
-| Extra DRC deck | no marker (runs/14-extra-drc.rst) | RELEASE_DRC_RESULT |
-| Views | `make views` writes into `build/views/base`: GDS, LEF, Liberty per corner (slow, typical, fast), the scan-inserted netlist, SPEF per corner, the SDC of the functional and the scan shift mode, the clone listing and the per-stage slack table; the view check passed (1.9 ps at most) | the same views and the spare listing; VIEWS_RESULT |
+| Extra DRC deck | no marker (runs/14-extra-drc.rst) | no marker of its 272 rules on the release GDS, 87 minutes (runs/18-release-1.1.rst) |
+| Views | `make views` writes into `build/views/base`: GDS, LEF, Liberty per corner (slow, typical, fast), the scan-inserted netlist, SPEF per corner, the SDC of the functional and the scan shift mode, the clone listing and the per-stage slack table; the view check passed (1.9 ps at most) | the same views and the spare listing; the view check passed (2.4 ps at most) |
 | Integration | Integration notes: clocks and insertion delay, resets, port budgets, supplies and strap pattern, metal fill, scan, the views | the same, with the spare cells and the metal-only procedure |
 
 To build a release: clone its commit, `make signoff` (about 135 minutes at 8 threads), then `make views` and, for the extra deck, `make drc-extra` (90 minutes on the release GDS, mostly on one core). For 1.1, `make eco-trial` then runs the metal-only trial on the signed database, and `make eco-trial-layout` runs the stricter antenna deck and the extra DRC deck on the trial's GDS.
