@@ -195,6 +195,49 @@ The worst setup path at the slow corner in 1.0 and in the first build ran from `
      - +0.019
      - +0.863
 
+The stages of the data path, each a driving cell with its delay (ns, in 1.0 and the first build with the wire into the next pin), output slew (ns), load (fF), routed length of the driven net (um) and place (um), in 1.0 and the first build (``rf`` is ``u_register_file``):
+
+::
+
+                                    | 1.0                                     | first build (5d5d6dd)
+  Driver             Master         |   incr   slew   load  wire        x,y um |   incr   slew   load  wire        x,y um
+  core_address[5]    sdfrbpq_1      |  0.350  0.097   11.0  25.3 906.48,871.29 |  0.354  0.101   11.6  28.6 906.48,871.29
+  hold13382/13198    dlygate4sd3_1  |  0.627  0.058    3.2   7.2 913.20,867.51 |  0.643  0.071    5.7  17.7 915.60,875.07
+  place11626         buf_1          |  0.683  0.816  129.9 633.8 908.16,867.51 |  0.787  0.950  151.6 642.9 910.56,863.73
+  rf/_0699_          inv_1          |  0.333  0.238   14.5  19.2 844.56,784.35 |  0.357  0.259   14.4  14.8 850.80,780.57
+  rf/_0779_          nor2_1         |  0.329  0.306   19.1  20.7 849.60,784.35 |  0.336  0.304   18.9  20.6 849.12,780.57
+  rf/_0783_          nand3_1        |  0.461  0.377   24.2  60.6 859.44,780.57 |  0.460  0.388   24.2  62.3 859.44,780.57
+  rf/_1209_          nand3_1        |  0.175  0.121    4.0   5.4 868.56,788.13 |  0.170  0.114    3.4   3.0 868.56,788.13
+  rf/_1210_          nand2_1        |  0.301  0.279   28.0 146.0 872.64,791.91 |  0.349  0.341   35.2 148.9 870.24,791.91
+  rf/_1247_          nor2_1         |  0.170  0.098    3.3   2.3 875.04,935.55 |  0.185  0.106    3.3   3.0 875.04,935.55
+  rf/_1263_          nand2_1        |  0.123  0.091    6.8  10.4 873.12,935.55 |  0.116  0.082    5.6   3.5 873.12,935.55
+  rf/_1269_          nand2_2        |  0.084  0.060   11.4  21.0 869.76,943.11 |  0.088  0.069   14.5  24.5 871.68,939.33
+  rf/_1288_          nand3_1        |  0.689  0.811   58.7 205.6 867.12,943.11 |  0.581  0.666   47.7 197.3 867.60,939.33
+  rf/place8852       buf_2          |  0.566  0.300  110.7 563.9 865.68,776.79 |  0.522  0.285  104.6 563.1 865.68,776.79
+  rf/_1297_          nor3_1         |  0.773  0.809   37.7 158.9 443.76,716.31 |  0.920  0.973   47.9 171.8 443.76,716.31
+  GATE pin wire      slgcp_1        |  0.006  0.810      -     - 290.64,720.09 |  0.008  0.973      -     - 274.80,716.31
+
+and in 1.1, from the sign-off timing of the release database (delay of the cell alone, slew, load):
+
+::
+
+  Driver                 Master           incr    slew    load
+  core_address[5] sdfrbpq_1        0.337   0.081     8.2
+  hold13605              dlygate4sd3_1    0.613   0.055     2.7
+  place12003             buf_1            0.801   0.979   156.3
+  rf/_0699_              inv_1            0.342   0.257    13.9
+  rf/_0779_              nor2_1           0.314   0.272    17.2
+  rf/_0780_              nand3_1          0.600   0.586    38.9
+  rf/_1265_              nand3_1          0.205   0.188     3.6
+  rf/_1266_              nand2b_1         0.304   0.214    31.7
+  rf/_1284_              nor2_1           0.252   0.172    25.5
+  rf/_1285_              nor2_2           0.179   0.139    15.0
+  rf/_1288_              nand3_1          0.158   0.094     3.2
+  rf/place8940           buf_2            0.431   0.411   156.1
+  rf/place8939           buf_1            0.261   0.079    11.0
+  rf/_1297_              nor3_1           0.165   0.181     4.6
+  rf/enable_buffer12769  buf_4            0.253   0.087    37.9
+
 The cells and masters of the data path are the same in 1.0 and the first build, and no cell moved by more than 7.3 um apart from a hold cell and the gate. The spares cost this path 0.111 ns in three ways. Coupling on three of its nets rose by 46 fF and cost 0.373 ns, against 0.134 ns given back by lighter loads elsewhere, although the routed lengths grew by only 1 to 8%. About 0.06 ns of this traces to the spares directly, since the 140 spare flops gave the register tree an extra level, whose new Metal4 trunk ``clknet_2_3_0_core_clk_regs`` runs on the track beside the path's longest net. The reshaped trees then gave 0.128 ns back, the launch 0.048 ns earlier and the capture 0.080 ns later. No spare group lies on a hop of the path, and no spare flop is on its leaves.
 
 The path's last stage carried most of its delay in every build, because the tree builder moves each clock gate to the middle of its registers. In the first build the gate of ``g_xover[1]`` stood 32 um from its enable driver after placement and 172 um from it after the tree, so a ``sg13g2_nor3_1`` drove 159 um (1.0) or 172 um (first build) of Metal5, at 0.773 and 0.920 ns with a GATE slew of 0.81 and 0.97 ns. After the tree, 26 of the 31 gates of the first build stood more than 50 um from their enable drivers, up to 661 um. Keeping the gates in place would change every gated subtree, so the fix is at the enable. In this build the nor3_1 drives only the new buffer (0.165 ns), and the buffer drives the 204 um to the gate (0.253 ns) with a slew of 0.09 ns, which also cuts the gate's setup time from 0.396 to 0.131 ns. The path now has 0.863 ns of slack.
