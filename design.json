@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=resets", "+test=calibration", "+test=saturation", "+test=pm_mode", "+test=registers", "+test=stop_start", "+test=tap_pending", "+test=meetings"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=resets", "+test=calibration", "+test=saturation", "+test=pm_mode", "+test=registers", "+test=stop_start", "+test=tap_pending", "+test=meetings", "+test=flags", "+test=flag_events"]
   },
   "spec": "doc/plan.rst",
   "model": "model/modulation_model.py",

@@ -124,6 +124,31 @@ Calibration input
 
 ``cal_error`` and ``cal_valid`` are sampled by the error input register on every rising edge of ``core_clk``. A sample is accepted when ``cal_valid`` is high while CONTROL.RUN and CONTROL.CAL_ENABLE are both 1 and the core is out of reset. Other samples are ignored. The beat to which an accepted error belongs is fixed by CAL_LATENCY, as the specification's section Tap update gives.
 
+Saturation flags
+----------------
+
+STATUS.DEVIATION_SATURATED and STATUS.EQUALIZER_SATURATED are sticky. Each is set by a clamp in its stage, as the specification's sections Deviation, Equalizer and Saturation flags define it, and firmware clears both at once with a CONTROL write that has CLEAR_SATURATION (bit 4) set. Such a write also sets RUN, PM_MODE, CAL_ENABLE and TABLE_SELECT from its data, so firmware writes them with their current values. Only a beat that the stage delivers can set a flag. A value exactly at full scale leaves it clear, and a value one LSB beyond full scale sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - STATUS read
+     - Returns the flags as they were in the core cycle of the access and changes nothing.
+   * - CONTROL write with CLEAR_SATURATION while the engine runs
+     - Clears both flags. Which beat the clear meets depends on the handshake and is free. A clamp in the cycle of the clear and every later one set their flag again.
+   * - CONTROL write with CLEAR_SATURATION and RUN clear, issued while running
+     - Stops the engine and clears the flags at a beat that the number N of samples issued fixes (specification, section Saturation flags). A clamp of sample N - 7 or later at the deviation stage, or of the advance of sample N - 8 or later at the equalizer, is kept.
+   * - CONTROL write with CLEAR_SATURATION while stopped
+     - Clears both flags. The values left in the pipeline by the stop set neither flag again, before or after the clear.
+   * - Bit 4 set in a write to any other register
+     - No effect on the flags.
+   * - Core reset
+     - Both flags are 0.
+   * - Fabric reset alone
+     - Both flags keep their values.
+
 AHB-Lite transfers
 ------------------
 
@@ -140,7 +165,7 @@ A transfer gets an ERROR response (the two-cycle AHB-Lite response) and has no e
 - The write goes to a TAPk register while CONTROL.CAL_ENABLE is 1 or STATUS.UPDATE_PENDING is 1.
 - The core-reset flag is set, or a core reset meets the transfer before its acknowledge has been seen. A write to an SRAM window that the core performed just before such a reset keeps its effect, although the response is ERROR, because the reset does not clear the SRAMs.
 
-A read of CAPTURE_CONTROL returns 0, and a write with both START and ABORT set aborts. Other registers keep only the bits of their fields from a write.
+A read of CAPTURE_CONTROL returns 0, and a write with both START and ABORT set aborts. CONTROL.CLEAR_SATURATION reads as 0. Other registers keep only the bits of their fields from a write.
 
 Requests that meet on one resource
 ----------------------------------

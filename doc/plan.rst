@@ -50,6 +50,8 @@ The deviation stage gives the offset and the AM scale:
 
 x is Q1.17 and am is unsigned Q0.16. DEVIATION, AM_DEPTH and AM_CARRIER are signed 18-bit Q1.17 register fields.
 
+Sample n is clamped in this stage when rne(w[n] * DEVIATION, 17) lies outside -131072 to 131071, or when rne(AM_CARRIER * 2^17 + w[n] * AM_DEPTH, 18) lies outside 0 to 65535. A value exactly at full scale is not a clamp. Each clamped sample sets STATUS.DEVIATION_SATURATED in the cycle in which it enters the stage's output registers (cycle 8). The offset can only clamp upward, since the product of two Q1.17 codes reaches 2^17 only as -1.0 times -1.0.
+
 Crossover
 ~~~~~~~~~
 
@@ -100,6 +102,8 @@ The upper limit is needed because the two largest accumulator codes round to 2^1
    amp[n]   = dla[n - R]
 
 In each product h_k * dl[i], h_k is the coefficient in effect when dl[i] is in the equalizer's broadcast register, because the filter is transposed. The section on the tap update gives exactly which update that is.
+
+Output n is clamped when the rounded sum, before sat, lies outside -131072 to 131071. Each clamped output sets STATUS.EQUALIZER_SATURATED in the cycle in which it enters the rounding and saturation register (cycle 19 + D). That is the back-end advance of sample n + 10, one advance before the DDS port carries the output in beat n + 11.
 
 DDS port
 ~~~~~~~~
@@ -357,12 +361,12 @@ The AHB-Lite port has a 13-bit byte address. The lower 4 KB holds four 1 KB wind
      - CONTROL
      - RW
      - 0
-     - [0] RUN, [1] PM_MODE, [2] CAL_ENABLE, [3] TABLE_SELECT (active table)
+     - [0] RUN, [1] PM_MODE, [2] CAL_ENABLE, [3] TABLE_SELECT (active table), [4] CLEAR_SATURATION (read as 0)
    * - 0x1008
      - STATUS
      - RO
      - 0
-     - [0] SOURCE_BUSY (samples in the front end), [1] DELAY_FILLED, [2] CAPTURE_BUSY, [3] UPDATE_PENDING
+     - [0] SOURCE_BUSY (samples in the front end), [1] DELAY_FILLED, [2] CAPTURE_BUSY, [3] UPDATE_PENDING, [4] DEVIATION_SATURATED, [5] EQUALIZER_SATURATED
    * - 0x100C
      - FREQUENCY
      - RW
@@ -435,6 +439,43 @@ The AHB-Lite port has a 13-bit byte address. The lower 4 KB holds four 1 KB wind
      - [19:0] signed tap accumulator acc_k, Q1.19
 
 Signed fields read back sign-extended to 32 bits, and unused bits read as 0. TAPk for k >= EQUALIZER_TAPS does not exist.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+From release 1.2, two sticky flags in STATUS record that the data path has clamped a sample since they were last cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - CONTROL
+     - 4
+     - CLEAR_SATURATION
+     - W, read as 0
+     - 0
+     - 1 clears both flags. 0 leaves them as they are.
+   * - STATUS
+     - 4
+     - DEVIATION_SATURATED
+     - RO, sticky
+     - 0
+     - the deviation stage has clamped the offset or the AM scale of a sample (section Deviation)
+   * - STATUS
+     - 5
+     - EQUALIZER_SATURATED
+     - RO, sticky
+     - 0
+     - the equalizer has clamped an output (section Equalizer)
+
+Both flags are registers on the ungated core clock. DEVIATION_SATURATED is set only when a valid sample enters the deviation stage's output registers, and EQUALIZER_SATURATED only in a back-end advance, which opens the equalizer's gated clock. The values that stay in the pipeline while the engine is stopped are therefore never counted again, and neither are cycles without a valid sample. A flag stays set until a clear or a core reset. A fabric reset and a STATUS read change neither flag.
+
+A CONTROL write with bit 4 set clears both flags at the end of the cycle after the core performs the write, and a clamp in that cycle leaves its flag set, so no clamp is lost. The write sets the other CONTROL fields as any CONTROL write does. Bit 4 of a write to any other register clears nothing. When the same write clears RUN, with N samples issued in all, its clear meets the delivery of sample N - 7 by the deviation stage and the equalizer output of the advance of sample N - 8, so the flags read after the stop show exactly the clamps of those samples and of the later ones.
 
 Size
 ----

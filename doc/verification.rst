@@ -31,8 +31,12 @@ Testbench runs
      - a write to every TAPk register while errors arrive every beat with CAL_ENABLE set, each between two STATUS reads that show UPDATE_PENDING, with the stream and the taps still bit-exact afterwards. Then 16 TAPk writes right behind the write that clears CAL_ENABLE under an error on every cycle, each read back with its written value
    * - ``meetings``
      - writes and reads of the inactive table while running, a capture run whose last word is read in the transfer after STATUS shows the end, CAPTURE_COUNT while capturing, ABORT with no run open, and the register sets of ``stop_start`` written right behind each stop
+   * - ``flags``
+     - runs of samples one LSB inside full scale, exactly at full scale and one LSB beyond it, for the FM offset, the PM offset, the AM scale at both ends and the equalizer output at both ends, with STATUS read before and after each run and a clear after it that no clamp follows
+   * - ``flag_events``
+     - a clamp on every beat in both stages, with the flags held through a stop that leaves clamping values in the pipeline, cleared while stopped and still clear 3 us later, set again after the restart, still set after a clear while every beat clamps, and unchanged by bit 4 in writes to other registers and by a fabric reset, then 0 after a core reset. Then stops whose RUN-clearing write also sets CLEAR_SATURATION, until the clear has met the last clamp of each stage in its own cycle twice and has come one cycle after it twice
 
-All ten runs pass, in 6.0 s of simulation together against the sign-off's budget of 40 s. The bench check, with its Verilator build, took 41 s on a shared machine. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name).
+Every STATUS read of every run is held to the model's saturation flags. A read is accepted only where the model gives the same flags for every cycle in which the read and the clears before it can take effect, and the workload's 8,000 beats, with the 8,192 beats that ``tap_pending`` and ``meetings`` run on after them, never set a flag. Two runs change the taps at beats that the model cannot know. After the TAP writes of ``tap_pending`` the reads are accepted because the vector set shows that no coefficients at all could make the workload's equalizer clamp (the number of taps times the largest equalizer input stays within full scale). In ``calibration``, the generator shows that no mix of the cleared and the preloaded taps could make the equalizer clamp up to the second start, and the bench fails if the preload ends less than 40 beats before it. All twelve runs pass, in 3.0 s of simulation together (Verilator's wall times, from 61 us of simulated time in ``latency`` to 1 ms in ``resets``) against the sign-off's budget of 40 s. The bench check, with its Verilator build, took 28 s. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name, and for the flags a read past the beats that a vector set covers, a read that the model cannot decide, a workload whose equalizer could clamp after the unfollowed TAP writes, and a second start too close to the preload).
 
 Requests that meet
 ------------------

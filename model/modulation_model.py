@@ -3,10 +3,14 @@ from bisect import bisect_right
 from dataclasses import dataclass, field
 
 MASK32 = 0xFFFFFFFF
+SAMPLE_MIN = -131072
+SAMPLE_MAX = 131071
+AM_SCALE_MAX = 65535
 COEFFICIENT_MAX = 131071
 RESET_REFERENCE_ACCUMULATOR = 0x7FFFC
 COMPLEMENT_ALIGNMENT = 4
 BEAT_OFFSET = 11
+EQUALIZER_LAG = BEAT_OFFSET - 1
 
 FRONT_END_REGISTERS = ("frequency", "phase", "deviation", "am_depth", "am_carrier", "table_select", "table")
 BACK_END_REGISTERS = ("xover", "pm_mode", "delay", "tap", "output_shift")
@@ -67,6 +71,45 @@ def main_term_beat(sample, delay, taps):
     return sample + 15 + delay + reference_tap(taps)
 
 
+def sample_clamped(rounded):
+    return not SAMPLE_MIN <= rounded <= SAMPLE_MAX
+
+
+def am_clamped(rounded):
+    return not 0 <= rounded <= AM_SCALE_MAX
+
+
+def saturation_flags(result, beats, clears=()):
+    """STATUS.DEVIATION_SATURATED and EQUALIZER_SATURATED once `beats` back-end beats have passed.
+
+    Each clear is a pair (deviation beat, equalizer beat) of the first beats whose clamps the
+    clear leaves standing: the beats that meet the clear in its cycle, or the next ones.
+    """
+    deviation_from = 0
+    equalizer_from = 0
+    for deviation_beat, equalizer_beat in clears:
+        if deviation_beat <= beats:
+            deviation_from = max(deviation_from, deviation_beat)
+        if equalizer_beat <= beats:
+            equalizer_from = max(equalizer_from, equalizer_beat)
+    if beats > len(result.deviation_clamped):
+        raise ValueError(f"the run holds {len(result.deviation_clamped)} beats, not {beats}")
+    return (any(result.deviation_clamped[deviation_from:beats]),
+            any(result.equalizer_clamped[equalizer_from:beats]))
+
+
+def clamp_runs(clamped):
+    runs = []
+    for beat, value in enumerate(clamped):
+        if not value:
+            continue
+        if runs and runs[-1][1] == beat:
+            runs[-1][1] = beat + 1
+        else:
+            runs.append([beat, beat + 1])
+    return [tuple(run) for run in runs]
+
+
 @dataclass
 class EngineConfig:
     equalizer_taps: int = 6
@@ -94,6 +137,8 @@ class SimulationResult:
     capture: list
     coefficients_history: list
     streams: dict
+    deviation_clamped: list
+    equalizer_clamped: list
 
 
 def _check_range(name, value, low, high):
@@ -167,6 +212,8 @@ def _front_end(config, n_samples, front_end_events, second_table):
     waveform = [0] * n_samples
     offset = [0] * n_samples
     am_scale = [0] * n_samples
+    offset_rounded = [0] * n_samples
+    am_rounded = [0] * n_samples
     for n in range(n_samples):
         for name, value in front_end_events.get(n, ()):
             if name == "frequency":
@@ -196,11 +243,13 @@ def _front_end(config, n_samples, front_end_events, second_table):
         fraction = (phase >> 8) & 0xFFFF
         w = sat(sample + rne(slope * fraction, 16), 18)
         waveform[n] = w
-        offset[n] = sat(rne(w * deviation, 17), 18)
-        am_scale[n] = min(max(rne(am_carrier * (1 << 17) + w * am_depth, 18), 0), 65535)
+        offset_rounded[n] = rne(w * deviation, 17)
+        am_rounded[n] = rne(am_carrier * (1 << 17) + w * am_depth, 18)
+        offset[n] = sat(offset_rounded[n], 18)
+        am_scale[n] = min(max(am_rounded[n], 0), AM_SCALE_MAX)
         phase = (phase + frequency) & MASK32
 
-    return waveform, offset, am_scale
+    return waveform, offset, am_scale, offset_rounded, am_rounded
 
 
 def _crossover(config, offset, xover_changes):
@@ -335,10 +384,11 @@ def _equalizer(config, delayed, errors, tap_writes, error_function=None, beat_va
             feed_back(beat, 0, 0)
 
     # coefficients in effect while each dl sample sits in the broadcast register
-    held = [None] * n_outputs
+    held = [None] * (n_outputs + 1)
     history = []
     current = None
     equalized = [0] * n_outputs
+    rounded = [0] * (n_outputs + 1) if n_samples > BEAT_OFFSET - 1 else []
     for i in range(n_outputs):
         changed = current is None
         while actions and actions[0][0] <= i:
@@ -349,19 +399,29 @@ def _equalizer(config, delayed, errors, tap_writes, error_function=None, beat_va
             history.append((i, current))
         held[i] = current
 
-        total = 0
-        for k in range(min(taps, i + 1)):
-            total += held[i - k][k] * delayed[i - k]
-        equalized[i] = sat(rne(total, 17), 18)
+        rounded[i] = rne(sum(held[i - k][k] * delayed[i - k] for k in range(min(taps, i + 1))), 17)
+        equalized[i] = sat(rounded[i], 18)
         if error_function is not None:
             feed_back(i + BEAT_OFFSET, *beat_value(i + BEAT_OFFSET, equalized[i]))
+
+    # the last beat's advance already computes the next output, which the clamp flag sees
+    if rounded:
+        i = n_outputs
+        while actions and actions[0][0] <= i:
+            apply(heapq.heappop(actions))
+            current = tuple(coefficient(accumulator) for accumulator in accumulators)
+            history.append((i, current))
+        if current is None:
+            current = tuple(coefficient(accumulator) for accumulator in accumulators)
+        held[i] = current
+        rounded[i] = rne(sum(held[i - k][k] * delayed[i - k] for k in range(min(taps, i + 1))), 17)
 
     while actions:
         action = heapq.heappop(actions)
         apply(action)
         history.append((max(action[0], n_outputs), tuple(coefficient(a) for a in accumulators)))
 
-    return equalized, accumulators, capture, history
+    return equalized, rounded, accumulators, capture, history
 
 
 def _dds_beats(config, equalized, delayed_am, shift_changes, n_samples):
@@ -401,7 +461,7 @@ def simulate(config, n_samples, errors=None, events=None, second_table=None, err
         _split_events(events or [], n_samples, taps)
     _check_errors(errors, stops, n_samples, config.cal_latency)
 
-    waveform, offset, am_scale = _front_end(config, n_samples, front_end, second_table)
+    waveform, offset, am_scale, offset_rounded, am_rounded = _front_end(config, n_samples, front_end, second_table)
     low, complement = _crossover(config, offset, xover_changes)
     sdm = _sigma_delta(config, low, pm_changes)
     delayed, delayed_am = _delay_line(config, complement, am_scale, delay_changes)
@@ -418,15 +478,22 @@ def simulate(config, n_samples, errors=None, events=None, second_table=None, err
     def check(new_errors):
         _check_errors(new_errors, stops, n_samples, config.cal_latency)
 
-    equalized, accumulators, capture, history = _equalizer(
+    equalized, equalizer_rounded, accumulators, capture, history = _equalizer(
         config, delayed, errors, tap_writes, error_function, beat_value, check)
     dds = _dds_beats(config, equalized, delayed_am, shift_changes, n_samples)
+
+    # beat j of the back end delivers x[j] and am[j], and its advance computes e_out[j - 10]
+    deviation_clamped = [sample_clamped(offset_rounded[j]) or am_clamped(am_rounded[j]) for j in range(n_samples)]
+    equalizer_clamped = [j >= EQUALIZER_LAG and sample_clamped(equalizer_rounded[j - EQUALIZER_LAG])
+                         for j in range(n_samples)]
 
     streams = {
         "w": waveform, "x": offset, "am": am_scale, "low": low, "comp": complement,
         "dl": delayed, "dla": delayed_am, "e_out": equalized,
+        "x_rounded": offset_rounded, "am_rounded": am_rounded, "e_rounded": equalizer_rounded,
     }
-    return SimulationResult(dds, sdm, accumulators, capture, history, streams)
+    return SimulationResult(dds, sdm, accumulators, capture, history, streams, deviation_clamped,
+                            equalizer_clamped)
 
 
 if __name__ == "__main__":

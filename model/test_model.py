@@ -1,7 +1,7 @@
 import pytest
 
 from model.modulation_model import (
-    EngineConfig, coefficient, main_term_beat, reference_tap, rne, sat, simulate, table_word,
+    EngineConfig, coefficient, main_term_beat, reference_tap, rne, sat, saturation_flags, simulate, table_word,
 )
 
 OVERSHOOT_XOVER = [-8192, 16384, 24576, 32768]
@@ -165,3 +165,79 @@ def test_errors_near_stop_rejected():
     config = EngineConfig(table=constant_table(30000), deviation=0x1FFFF, cal_latency=4)
     with pytest.raises(ValueError):
         simulate(config, 100, errors={93: 1})
+
+
+def region_table(regions):
+    words = [table_word(sample) for count, sample in regions for _ in range(count)]
+    assert len(words) == 256
+    return words
+
+
+def region_run(regions, **settings):
+    # one table step per sample, so each region gives a run of equal samples
+    config = EngineConfig(table=region_table(regions), frequency=1 << 24, am_carrier=1 << 16, **settings)
+    return simulate(config, 256)
+
+
+@pytest.mark.parametrize("sample, rounded, clamped", [
+    (-(1 << 17) + 2, 131070, False), (-(1 << 17) + 1, 131071, False), (-(1 << 17), 131072, True),
+    ((1 << 17) - 1, -131071, False),
+])
+def test_offset_clamp(sample, rounded, clamped):
+    result = region_run([(256, sample)], deviation=-(1 << 17))
+    assert set(result.streams["x_rounded"]) == {rounded}
+    assert result.streams["x"][0] == sat(rounded, 18)
+    assert all(flag == clamped for flag in result.deviation_clamped)
+    assert not any(result.equalizer_clamped)
+
+
+@pytest.mark.parametrize("sample, rounded, clamped", [
+    (2, -1, True), (0, 0, False), (-2, 1, False),
+    (-(1 << 17) + 4, 65534, False), (-(1 << 17) + 2, 65535, False), (-(1 << 17), 65536, True),
+])
+def test_am_clamp(sample, rounded, clamped):
+    config = EngineConfig(table=constant_table(sample), am_depth=-(1 << 17), am_carrier=0)
+    result = simulate(config, 64)
+    assert set(result.streams["am_rounded"]) == {rounded}
+    assert all(flag == clamped for flag in result.deviation_clamped)
+
+
+@pytest.mark.parametrize("sample, rounded, clamped", [
+    (-131070, -131072, False), (-131071, -131073, True), (131069, 131071, False), (131070, 131072, True),
+])
+def test_equalizer_clamp(sample, rounded, clamped):
+    # gain 131074 / 131072 through taps 0 and 1, the offset passing the table sample unchanged
+    taps = [(1 << 19) - 4, 12, 0, 0, 0, 0]
+    config = EngineConfig(table=constant_table(-sample), deviation=-(1 << 17), am_carrier=1 << 16, taps=taps)
+    result = simulate(config, 120)
+    assert not any(result.deviation_clamped)
+    assert result.streams["e_rounded"][40] == rounded
+    assert result.equalizer_clamped[60] == clamped
+
+
+def test_equalizer_clamp_beat():
+    # the flag is set by the advance that takes the output one beat before it reaches the DDS port
+    taps = [(1 << 19) - 4, 12, 0, 0, 0, 0]
+    config = EngineConfig(table=region_table([(128, 0), (128, -131070)]), frequency=1 << 24,
+                          deviation=-(1 << 17), am_carrier=1 << 16, taps=taps)
+    result = simulate(config, 256)
+    first_clamp = result.equalizer_clamped.index(True)
+    first_full = next(j for j, (offset, _) in enumerate(result.dds) if offset == 131071)
+    assert first_clamp == first_full - 1
+    assert all(result.equalizer_clamped[first_clamp:])
+
+
+def test_saturation_flags():
+    result = region_run([(32, 0), (8, -(1 << 17)), (216, 0)], deviation=-(1 << 17))
+    first = result.deviation_clamped.index(True)
+    last = len(result.deviation_clamped) - result.deviation_clamped[::-1].index(True)
+    assert (first, last) == (32, 40)
+
+    assert saturation_flags(result, first) == (False, False)
+    assert saturation_flags(result, first + 1) == (True, False)
+    assert saturation_flags(result, 256) == (True, False)
+    assert saturation_flags(result, 256, clears=[(last, last)]) == (False, False)
+    assert saturation_flags(result, 256, clears=[(last - 1, last - 1)]) == (True, False)
+    assert saturation_flags(result, last - 1, clears=[(last, last)]) == (True, False)
+    with pytest.raises(ValueError):
+        saturation_flags(result, 257)

@@ -9,6 +9,7 @@ module deviation (
   output logic [17:0] offset,
   output logic [15:0] am_scale,
   output logic        advance,
+  output logic        clamped,
   output logic        busy
 );
 
@@ -102,6 +103,16 @@ module deviation (
       end
     end
   end
+
+  // clamp of a delivered beat
+  // Only a beat that enters the output registers counts, so values left in the pipeline by a stop
+  // never report a clamp.
+  logic offset_clamp;
+  logic am_clamp;
+
+  assign offset_clamp = (offset_rounded > 20'sd131071) || (offset_rounded < -20'sd131072);
+  assign am_clamp = am_rounded[19] || (am_rounded > 20'sd65535);
+  assign clamped = valid_7 && (offset_clamp || am_clamp);
 
   assign busy = valid_6 || valid_7 || advance;
 

@@ -10,7 +10,8 @@ module equalizer #(
   input  logic [EQUALIZER_TAPS*18-1:0] coefficients,
   output logic [17:0]                  equalized,
   output logic [15:0]                  am_out,
-  output logic [17:0]                  broadcast_sample
+  output logic [17:0]                  broadcast_sample,
+  output logic                         clamped
 );
 
   localparam int TAPS = EQUALIZER_TAPS;
@@ -66,6 +67,10 @@ module equalizer #(
   logic signed [21:0] output_rounded;
 
   assign output_rounded = 22'((chain_q[0] + SUM_WIDTH'(17'hFFFF) + SUM_WIDTH'(chain_q[0][17])) >>> 17);
+
+  // clamp of a delivered beat, taken with the gate's enable so that a value held in the chain while
+  // stopped never reports a clamp
+  assign clamped = advance && ((output_rounded > 22'sd131071) || (output_rounded < -22'sd131072));
 
   saturating_register u_output (
     .clk   (gated_clk),

@@ -131,6 +131,8 @@ module modulation_engine #(
   logic                         delay_filled;
   logic                         capture_busy;
   logic                         update_pending;
+  logic                         deviation_clamped;
+  logic                         equalizer_clamped;
   logic [8:0]                   capture_count;
   logic [31:0]                  phase;
   logic [EQUALIZER_TAPS*20-1:0] accumulators;
@@ -187,6 +189,8 @@ module modulation_engine #(
     .delay_filled              (delay_filled),
     .capture_busy              (capture_busy),
     .update_pending            (update_pending),
+    .deviation_clamped         (deviation_clamped),
+    .equalizer_clamped         (equalizer_clamped),
     .capture_count             (capture_count),
     .phase                     (phase),
     .accumulators              (accumulators)
@@ -244,6 +248,7 @@ module modulation_engine #(
     .offset         (offset),
     .am_scale       (am_scale),
     .advance        (advance),
+    .clamped        (deviation_clamped),
     .busy           (deviation_busy)
   );
 
@@ -300,7 +305,8 @@ module modulation_engine #(
     .coefficients     (coefficients),
     .equalized        (equalized),
     .am_out           (am_out),
-    .broadcast_sample (broadcast_sample)
+    .broadcast_sample (broadcast_sample),
+    .clamped          (equalizer_clamped)
   );
 
   lms_update #(

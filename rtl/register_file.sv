@@ -53,6 +53,8 @@ module register_file #(
   input  logic                           delay_filled,
   input  logic                           capture_busy,
   input  logic                           update_pending,
+  input  logic                           deviation_clamped,
+  input  logic                           equalizer_clamped,
   input  logic [8:0]                     capture_count,
   input  logic [31:0]                    phase,
   input  logic [EQUALIZER_TAPS*20-1:0]   accumulators
@@ -179,6 +181,27 @@ module register_file #(
   assign phase_write_data = core_write_data;
   assign tap_write_index = index;
   assign tap_write_data = core_write_data[19:0];
+
+  // saturation flags
+  // The clear is taken in the write's done cycle from registered signals, because the write strobe
+  // comes through the access rules at the end of the core clock's worst path. A CONTROL write is never
+  // refused, and the bridge holds its address and data until it is done. A clamp in the cycle of a
+  // clear leaves its flag set.
+  logic clear_saturation;
+  logic deviation_saturated;
+  logic equalizer_saturated;
+
+  assign clear_saturation = register_done && core_write && register_space && (word == WORD_CONTROL) && core_write_data[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deviation_saturated <= 1'b0;
+      equalizer_saturated <= 1'b0;
+    end else begin
+      deviation_saturated <= deviation_clamped || (deviation_saturated && !clear_saturation);
+      equalizer_saturated <= equalizer_clamped || (equalizer_saturated && !clear_saturation);
+    end
+  end
 
   // control
   logic control_clk;
@@ -387,7 +410,8 @@ module register_file #(
     case (word)
       WORD_ID:              register_read_data = IDENTIFICATION;
       WORD_CONTROL:         register_read_data = {28'd0, table_select, cal_enable, pm_mode, run};
-      WORD_STATUS:          register_read_data = {28'd0, update_pending, capture_busy, delay_filled, source_busy};
+      WORD_STATUS:          register_read_data = {26'd0, equalizer_saturated, deviation_saturated, update_pending, capture_busy,
+                                                  delay_filled, source_busy};
       WORD_FREQUENCY:       register_read_data = frequency;
       WORD_PHASE:           register_read_data = phase;
       WORD_DEVIATION:       register_read_data = 32'($signed(deviation_gain));

@@ -7,6 +7,7 @@ module modulation_engine_tb;
   localparam int MAX_EXTRA = 4096;
   localparam int MAX_QUEUE = 512;
   localparam int MAX_CANDIDATES = 32768;
+  localparam int MAX_FLAG_WORDS = 8192;
 
   // register map
   localparam logic [12:0] TABLE0 = 13'h0000;
@@ -40,6 +41,10 @@ module modulation_engine_tb;
   localparam logic [31:0] DELAY_FILLED = 32'h2;
   localparam logic [31:0] CAPTURE_BUSY = 32'h4;
   localparam logic [31:0] UPDATE_PENDING = 32'h8;
+  localparam logic [31:0] DEVIATION_SATURATED = 32'h10;
+  localparam logic [31:0] EQUALIZER_SATURATED = 32'h20;
+  localparam logic [31:0] SATURATION_FLAGS = 32'h30;
+  localparam logic [31:0] CLEAR_SATURATION = 32'h10;
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
 
@@ -71,6 +76,10 @@ module modulation_engine_tb;
   localparam int P_AUX_COUNT = 14;
   localparam int P_CANDIDATE_DDS_COUNT = 15;
   localparam int P_CANDIDATE_SDM_COUNT = 16;
+  localparam int P_FLAG_HORIZON = 17;
+  localparam int P_DEVIATION_RUNS = 18;
+  localparam int P_EQUALIZER_RUNS = 19;
+  localparam int P_EQUALIZER_PEAK = 20;
 
   localparam int CAL_NONE = 0;
   localparam int CAL_FILE = 1;
@@ -207,6 +216,7 @@ module modulation_engine_tb;
   logic [31:0] aux_words [0:MAX_BEATS-1];
   logic [47:0] candidate_dds [0:MAX_CANDIDATES-1];
   logic [23:0] candidate_sdm [0:MAX_CANDIDATES-1];
+  logic [31:0] flag_words [0:MAX_FLAG_WORDS-1];
   logic [31:0] loaded_table [0:1] = '{32'd0, 32'd0};
 
   function automatic string vector_path(input string name, input string suffix);
@@ -239,6 +249,7 @@ module modulation_engine_tb;
     check_count("aux", params[P_AUX_COUNT], MAX_BEATS);
     check_count("candidate_dds", params[P_CANDIDATE_DDS_COUNT], MAX_CANDIDATES);
     check_count("candidate_sdm", params[P_CANDIDATE_SDM_COUNT], MAX_CANDIDATES);
+    check_count("flags", 2 * (params[P_DEVIATION_RUNS] + params[P_EQUALIZER_RUNS]), MAX_FLAG_WORDS);
     require_file(vector_path(name, "setup"));
     $readmemh(vector_path(name, "setup"), setup_words, 0, 2 * params[P_SETUP_COUNT] - 1);
     require_file(vector_path(name, "dds"));
@@ -271,7 +282,103 @@ module modulation_engine_tb;
       require_file(vector_path(name, "candidate_sdm"));
       $readmemh(vector_path(name, "candidate_sdm"), candidate_sdm, 0, params[P_CANDIDATE_SDM_COUNT] - 1);
     end
+    flag_horizon = params[P_FLAG_HORIZON];
+    taps_unmodeled = 1'b0;
+    deviation_runs = params[P_DEVIATION_RUNS];
+    equalizer_runs = params[P_EQUALIZER_RUNS];
+    if (deviation_runs + equalizer_runs > 0) begin
+      require_file(vector_path(name, "flags"));
+      $readmemh(vector_path(name, "flags"), flag_words, 0, 2 * (deviation_runs + equalizer_runs) - 1);
+    end
   endtask
+
+  // saturation flags of the model
+  // A clear is known only to lie between two beats, so each flag keeps the earliest and latest beat from
+  // which clamps may count, and a read is decided only when every clear point and read cycle agree.
+  int flag_horizon = 0;
+  int deviation_runs = 0;
+  int equalizer_runs = 0;
+  int deviation_from [0:1] = '{0, 0};
+  int equalizer_from [0:1] = '{0, 0};
+  bit clear_at_stop = 1'b0;
+  bit clear_pending = 1'b0;
+  int flag_reads = 0;
+  int flag_clears = 0;
+
+  // Set once the taps leave the model's course. The model's equalizer flag then holds only while no
+  // coefficients at all could make the equalizer clamp.
+  bit taps_unmodeled = 1'b0;
+
+  function automatic bit clamp_between(input bit equalizer, input int first, input int last);
+    int base;
+    int count;
+    base = equalizer ? 2 * deviation_runs : 0;
+    count = equalizer ? equalizer_runs : deviation_runs;
+    if (first >= last)
+      return 1'b0;
+    for (int i = 0; i < count; i++)
+      if (int'(flag_words[base + 2 * i]) < last && int'(flag_words[base + 2 * i + 1]) > first)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] model_flags(input int applied, input int latest);
+    logic [31:0] flags;
+    flags = '0;
+    if (clamp_between(1'b0, deviation_from[latest], applied))
+      flags |= DEVIATION_SATURATED;
+    if (clamp_between(1'b1, equalizer_from[latest], applied))
+      flags |= EQUALIZER_SATURATED;
+    return flags;
+  endfunction
+
+  // beats counted at the port trail the flags by up to two cycles, unless the engine has been seen stopped
+  bit engine_quiet = 1'b1;
+
+  function automatic int beats_ahead();
+    return engine_quiet ? 0 : 3;
+  endfunction
+
+  function automatic logic [31:0] decided_flags(input int first_beat, input int last_beat, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    if (last_beat > flag_horizon)
+      fail($sformatf("%s at beat %0d lies past the %0d beats that %s gives flags for", what, last_beat,
+                     flag_horizon, scenario == "" ? "no scenario" : scenario));
+    if (taps_unmodeled && params[P_EQUALIZER_PEAK] > 131071)
+      fail($sformatf("%s after TAP writes that the model does not follow, and coefficients could make %s clamp",
+                     what, scenario));
+    low = model_flags(first_beat, 1);
+    high = model_flags(last_beat + beats_ahead(), 0);
+    if (low !== high)
+      fail($sformatf("%s between beats %0d and %0d: the model's flags change from %08h to %08h, so the read cannot be decided",
+                     what, first_beat, last_beat, low, high));
+    return low;
+  endfunction
+
+  function automatic void flags_reset();
+    deviation_from = '{0, 0};
+    equalizer_from = '{0, 0};
+    clear_pending = 1'b0;
+  endfunction
+
+  function automatic void flags_cleared(input int first_beat, input int last_beat);
+    deviation_from[0] = first_beat;
+    deviation_from[1] = last_beat + beats_ahead();
+    equalizer_from = deviation_from;
+    flag_clears++;
+  endfunction
+
+  // the clear of a write that also clears RUN meets the delivery of sample N - 7 and the equalizer advance
+  // of sample N - 8
+  function automatic void flags_cleared_at_stop(input int issued);
+    if (!clear_pending)
+      fail("no clear was written before the stop");
+    deviation_from = '{issued - 7, issued - 7};
+    equalizer_from = '{issued - 8, issued - 8};
+    clear_pending = 1'b0;
+    flag_clears++;
+  endfunction
 
   // stream checker
   int beats = 0;
@@ -335,8 +442,11 @@ module modulation_engine_tb;
 
   realtime core_reset_fall = 0.0;
 
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
     core_reset_fall = $realtime;
+    flags_reset();
+    engine_quiet = 1'b1;
+  end
 
   always @(negedge core_clk) begin
     int index;
@@ -495,6 +605,8 @@ module modulation_engine_tb;
   logic [31:0] result_data [0:MAX_QUEUE-1];
   int result_response [0:MAX_QUEUE-1];
   realtime result_time [0:MAX_QUEUE-1];
+  int issue_beat [0:MAX_QUEUE-1];
+  logic [31:0] status_flags [0:MAX_QUEUE-1];
   int queue_length = 0;
   bit pipelined = 1'b1;
   logic [1:0] gap_trans = IDLE;
@@ -577,6 +689,7 @@ module modulation_engine_tb;
           result_response[data_slot] = ahb_hresp ? ERROR : OKAY;
           result_data[data_slot] = ahb_hrdata;
           result_time[data_slot] = $realtime + FABRIC_PERIOD / 2.0;
+          track_flags(data_slot);
           completed++;
           data_slot = -1;
           error_started = 1'b0;
@@ -601,6 +714,9 @@ module modulation_engine_tb;
         master_write = queue_write[issued];
         master_size = queue_size[issued];
         data_slot = issued;
+        issue_beat[issued] = beats;
+        if (queue_write[issued] && queue_address[issued] == CONTROL && (queue_data[issued] & RUN))
+          engine_quiet = 1'b0;
         issued++;
         wdata_due = 1'b1;
         address_time = $realtime + FABRIC_PERIOD / 2.0;
@@ -624,6 +740,27 @@ module modulation_engine_tb;
     end
   end
 
+  // every STATUS read is held to the model, and every CONTROL write with CLEAR_SATURATION moves the flags
+  function automatic void track_flags(input int slot);
+    logic [31:0] flags;
+    if (result_response[slot] != OKAY)
+      return;
+    if (!queue_write[slot] && queue_address[slot] == STATUS) begin
+      flags = decided_flags(issue_beat[slot], beats, "STATUS read");
+      status_flags[slot] = flags;
+      if ((result_data[slot] & SATURATION_FLAGS) !== flags)
+        fail($sformatf("%s: STATUS reads %08h between beats %0d and %0d, the model's flags are %08h", scenario,
+                       result_data[slot], issue_beat[slot], beats, flags));
+      flag_reads++;
+    end
+    if (queue_write[slot] && queue_address[slot] == CONTROL && (queue_data[slot] & CLEAR_SATURATION)) begin
+      if (clear_at_stop)
+        clear_pending = 1'b1;
+      else
+        flags_cleared(issue_beat[slot], beats);
+    end
+  endfunction
+
   function automatic void check_expectation();
     string access;
     access = $sformatf("%s of %08h to %04h", queue_write[0] ? "write" : "read", queue_data[0], queue_address[0]);
@@ -638,10 +775,13 @@ module modulation_engine_tb;
         if (result_response[0] != ERROR)
           fail($sformatf("%s (size %0d)%s got %s, expected ERROR", access, queue_size[0], expectation_text,
                          response_text(result_response[0])));
-      EXPECT_DATA:
+      EXPECT_DATA: begin
+        if (!queue_write[0] && queue_address[0] == STATUS)
+          expected_data = (expected_data & ~SATURATION_FLAGS) | status_flags[0];
         if (result_response[0] != OKAY || result_data[0] !== expected_data)
           fail($sformatf("read of %04h%s got %s %08h, expected OKAY %08h", queue_address[0], expectation_text,
                          response_text(result_response[0]), result_data[0], expected_data));
+      end
       default: ;
     endcase
     expectation = EXPECT_NONE;
@@ -719,6 +859,7 @@ module modulation_engine_tb;
       quiet = dds_valid ? 0 : quiet + 1;
     end
     issued = beats;
+    engine_quiet = 1'b1;
   endtask
 
   task automatic write_table(input logic [12:0] base);
@@ -987,7 +1128,8 @@ module modulation_engine_tb;
     $display("FIGURE window_end_ns %0.1f", window_end);
     run_checkpoints();
     wait_compared();
-    $display("workload: %0d beats and %0d sigma-delta samples match", dds_compared, sdm_compared);
+    check_status(SATURATION_FLAGS, 0, "after the workload");
+    $display("workload: %0d beats and %0d sigma-delta samples match, no saturation flag", dds_compared, sdm_compared);
   endtask
 
   // latency and AM alignment
@@ -1447,6 +1589,10 @@ module modulation_engine_tb;
       queue_transfer(1'b1, TAP + 13'(4 * k), extra_words[9 + k]);
     ahb_run_okay("TAP preload while running with calibration off");
     preload_done = beats;
+    // the vector set gives the flags for any mix of old and preloaded taps only up to the second start
+    if (preload_done + 40 > enable_issue)
+      fail($sformatf("the TAP preload ended at beat %0d, too close to the second start at %0d", preload_done,
+                     enable_issue));
     check_dds = 1'b0;
     require_file(vector_path("calibration_enable", "resume"));
     $readmemh(vector_path("calibration_enable", "resume"), expected_dds, 0, enable_issue - 1);
@@ -2079,6 +2225,7 @@ module modulation_engine_tb;
     wait_compared();
 
     // a TAP write right behind the write that clears CAL_ENABLE lands after the last update
+    taps_unmodeled = 1'b1;
     cal_flood = 1'b1;
     for (int i = 0; i < 4 * equalizer_taps; i++) begin
       tap = i % equalizer_taps;
@@ -2193,6 +2340,172 @@ module modulation_engine_tb;
     stop_events(1'b1);
   endtask
 
+  // saturation flags
+  localparam int STEP_READ = 0;
+  localparam int STEP_CLEAR = 1;
+
+  task automatic check_flags(input logic [31:0] expected, input string what);
+    check_status(SATURATION_FLAGS, expected, what);
+  endtask
+
+  function automatic logic [31:0] setup_value(input logic [12:0] address);
+    for (int i = 0; i < params[P_SETUP_COUNT]; i++)
+      if (setup_words[2 * i][12:0] == address)
+        return setup_words[2 * i + 1];
+    fail($sformatf("%s sets no register at %04h", scenario, address));
+    return '0;
+  endfunction
+
+  // steps in extra: count, then a beat, a kind and the flags a read must return
+  task automatic flag_steps(input string name);
+    int count;
+    int beat;
+    logic [31:0] value;
+    prepare(name);
+    start_engine();
+    count = extra_words[0];
+    for (int i = 0; i < count; i++) begin
+      beat = extra_words[1 + 3 * i];
+      wait_beats(beat);
+      if (extra_words[2 + 3 * i] == STEP_CLEAR) begin
+        ahb_write(CONTROL, params[P_CONTROL] | CLEAR_SATURATION, " clearing the saturation flags");
+      end else begin
+        ahb_read(STATUS, value);
+        if ((value & SATURATION_FLAGS) !== extra_words[3 + 3 * i] << 4)
+          fail($sformatf("%s: STATUS reads %08h at beat %0d, the step expects flags %0d", name, value, beat,
+                         extra_words[3 + 3 * i]));
+      end
+    end
+    wait_compared();
+    $display("%s: %0d flag steps, %0d beats and %0d sigma-delta samples match", name, count, dds_compared,
+             sdm_compared);
+  endtask
+
+  task automatic test_flags();
+    string names [0:3] = '{"flags_fm", "flags_pm", "flags_am", "flags_equalizer"};
+    foreach (names[i])
+      flag_steps(names[i]);
+    $display("flags: %0d STATUS reads and %0d clears held to the model", flag_reads, flag_clears);
+  endtask
+
+  // writes that must leave the flags alone, made while stopped and undone before the next start
+  task automatic writes_beside_clear();
+    logic [12:0] refused [0:5] = '{ID, STATUS, 13'h1104, 13'h1204, 13'h1404, 13'h1804};
+    logic [31:0] value;
+    ahb_write(CONTROL, 32'h0, " without CLEAR_SATURATION");
+    ahb_write(FREQUENCY, CLEAR_SATURATION);
+    ahb_read(CONTROL, value);
+    ahb_write(FREQUENCY, setup_value(FREQUENCY));
+    ahb_write(DEVIATION, CLEAR_SATURATION);
+    ahb_write(DEVIATION, setup_value(DEVIATION));
+    ahb_write(XOVER_COEFF + 13'h4, CLEAR_SATURATION);
+    ahb_write(XOVER_COEFF + 13'h4, setup_value(XOVER_COEFF + 13'h4));
+    ahb_write(TAP + 13'h4, CLEAR_SATURATION);
+    ahb_write(TAP + 13'h4, setup_value(TAP + 13'h4));
+    foreach (refused[i])
+      ahb_expect_error(1'b1, refused[i], CLEAR_SATURATION, WORD, " beside CONTROL");
+    ahb_expect_error(1'b1, TABLE0 + 13'h4, CLEAR_SATURATION, WORD, " to the active table");
+    ahb_write(TABLE1 + 13'h4, CLEAR_SATURATION);
+    loaded_table[1] = 0;
+    ahb_write(CAPTURE_ERROR + 13'h4, CLEAR_SATURATION);
+  endtask
+
+  task automatic flags_stale();
+    int stopped_at;
+    prepare("flags_stale");
+    start_engine();
+    wait_beats(300);
+    check_flags(SATURATION_FLAGS, "with every beat clamped");
+
+    // the stopped pipeline keeps clamping values, which must not set a flag again
+    ahb_write(CONTROL, 32'h0);
+    wait_stopped(stopped_at);
+    check_flags(SATURATION_FLAGS, "after the stop");
+    ahb_write(CONTROL, CLEAR_SATURATION, " clearing while stopped");
+    ahb_check(CONTROL, 32'h0, " after the clear");
+    check_flags(0, "after a clear while stopped");
+    #3000.0;
+    check_flags(0, "3 us after a clear while stopped");
+    if (beats != stopped_at)
+      fail("beats delivered while stopped");
+
+    ahb_write(CONTROL, RUN);
+    wait_beats(beats + 200);
+    check_flags(SATURATION_FLAGS, "after the restart");
+    ahb_write(CONTROL, 32'h0);
+    wait_stopped(stopped_at);
+    writes_beside_clear();
+    check_flags(SATURATION_FLAGS, "after writes beside CONTROL.CLEAR_SATURATION");
+
+    // with a clamp in every cycle the clear always meets one
+    ahb_write(CONTROL, RUN);
+    wait_beats(beats + 100);
+    ahb_write(CONTROL, RUN | CLEAR_SATURATION, " clearing while every beat clamps");
+    wait_beats(beats + 8);
+    check_flags(SATURATION_FLAGS, "after a clear with clamps on every beat");
+    ahb_write(CONTROL, 32'h0);
+    wait_stopped(stopped_at);
+
+    fabric_reset_pulse(33.3);
+    check_flags(SATURATION_FLAGS, "after a fabric reset alone");
+    ahb_write(DELAY, 32'd16 | CLEAR_SATURATION);
+    check_flags(SATURATION_FLAGS, "after a DELAY write with bit 4 set");
+    check_dds = 1'b0;
+    check_sdm = 1'b0;
+    core_reset();
+    wait_flag_clear_quiet();
+    check_flags(0, "after a core reset");
+    $display("flags_stale: flags held while stopped, through a fabric reset and %0s", "writes beside CONTROL");
+  endtask
+
+  // each stop writes CLEAR_SATURATION with RUN clear, so the clear meets a beat that N fixes
+  function automatic bit last_clamp(input bit equalizer, input int beat, input int stopped_at);
+    return clamp_between(equalizer, beat, beat + 1) && !clamp_between(equalizer, beat + 1, stopped_at);
+  endfunction
+
+  task automatic flags_meet();
+    int stopped_at;
+    int deviation_met;
+    int equalizer_met;
+    int deviation_missed;
+    int equalizer_missed;
+    int attempts;
+    prepare("flags_meet");
+    start_engine();
+    deviation_met = 0;
+    equalizer_met = 0;
+    deviation_missed = 0;
+    equalizer_missed = 0;
+    attempts = 0;
+    while (deviation_met < 2 || equalizer_met < 2 || deviation_missed < 2 || equalizer_missed < 2) begin
+      attempts++;
+      if (attempts > 120)
+        fail($sformatf("after %0d stops the clear met the last clamp %0d and %0d times, and followed it %0d and %0d times",
+                       attempts, deviation_met, equalizer_met, deviation_missed, equalizer_missed));
+      wait_beats(beats + 23 + (7 * attempts) % 16);
+      clear_at_stop = 1'b1;
+      ahb_write(CONTROL, CLEAR_SATURATION, " clearing with the stop");
+      clear_at_stop = 1'b0;
+      wait_stopped(stopped_at);
+      flags_cleared_at_stop(stopped_at);
+      check_status(0, 0, "after a stop with a clear");
+      deviation_met += last_clamp(1'b0, stopped_at - 7, stopped_at);
+      equalizer_met += last_clamp(1'b1, stopped_at - 8, stopped_at);
+      deviation_missed += last_clamp(1'b0, stopped_at - 8, stopped_at);
+      equalizer_missed += last_clamp(1'b1, stopped_at - 9, stopped_at);
+      ahb_write(CONTROL, RUN);
+    end
+    wait_compared();
+    $display("flags_meet: %0d stops, the clear met the last deviation clamp %0d times and the last equalizer clamp %0d times, and came one cycle after it %0d and %0d times",
+             attempts, deviation_met, equalizer_met, deviation_missed, equalizer_missed);
+  endtask
+
+  task automatic test_flag_events();
+    flags_stale();
+    flags_meet();
+    $display("flag_events: %0d STATUS reads and %0d clears held to the model", flag_reads, flag_clears);
+  endtask
+
   // run selection, each run in its own process to keep the compiled functions small
   real watchdog_us = 3000.0;
   int selected = 0;
@@ -2259,6 +2572,18 @@ module modulation_engine_tb;
   end
 
   initial begin
+    wait (selected == 11);
+    test_flags();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_flag_events();
+    finished = 1'b1;
+  end
+
+  initial begin
     logic [31:0] value;
     $timeformat(-9, 3, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
@@ -2274,6 +2599,8 @@ module modulation_engine_tb;
       "stop_start": watchdog_us = 700.0;
       "tap_pending": watchdog_us = 400.0;
       "meetings": watchdog_us = 700.0;
+      "flags": watchdog_us = 400.0;
+      "flag_events": watchdog_us = 400.0;
       default: ;
     endcase
     clear_calibration();
@@ -2309,6 +2636,8 @@ module modulation_engine_tb;
       "stop_start": selected = 8;
       "tap_pending": selected = 9;
       "meetings": selected = 10;
+      "flags": selected = 11;
+      "flag_events": selected = 12;
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait (finished);
