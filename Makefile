@@ -50,7 +50,7 @@ ci-flow: place
 	signoff run signoff/modulation_engine.toml --early $(PLACED) --out build/signoff-early
 
 check-floorplan:
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk --odb $(PLACED)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk --odb $(PLACED) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The bad case holds an SRAM turned by 90 degrees, which the check must reject as such.
 check-floorplan-bad:
@@ -67,13 +67,27 @@ check-floorplan-spares-bad:
 		--odb $(PLACED) > $(WORK_HOME)/floorplan_spares_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL  scan: the chains hold .* of .* scan flops" $(WORK_HOME)/floorplan_spares_bad.log
 
+# A spare flop on a chain but left off the list of used spares must break the chain count.
+check-floorplan-used-bad:
+	@test -n "$(SPARE_USED)" || { echo "FAIL: SPARE_USED names no list of used spares"; exit 1; }
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/spares_used_bad/leave_out.py --used $(SPARE_USED) --role register --chained \
+		--out $(WORK_HOME)/floorplan_used_bad.txt
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk --only scan \
+		--used $(WORK_HOME)/floorplan_used_bad.txt --odb $(SPARE_DB) > $(WORK_HOME)/floorplan_used_bad.log 2>&1; \
+		test $$? -eq 1
+	grep "FAIL  scan: the chains hold .* of .* scan flops" $(WORK_HOME)/floorplan_used_bad.log
+
 # spare cells
+# SPARE_USED names the ECO stage's list of used spares, and without it every spare is judged free.
 SPARE_DB = $(SIGNED)
+SPARE_USED ?=
 
 .PHONY: check-spares check-spares-bad scan-shift-spares-bad check-floorplan-spares-bad spare-listing
+.PHONY: check-spares-used-bad scan-shift-used-bad check-floorplan-used-bad
 
 check-spares:
-	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SPARE_DB) --config flow/config.mk
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SPARE_DB) --config flow/config.mk $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The bad database has every other column of groups removed, one spare gate free of dont_touch and one
 # spare flop off the clock.
@@ -87,11 +101,31 @@ check-spares-bad:
 	grep "FAIL: spare_x00y00_nand2_1_0 is not dont_touch" $(WORK_HOME)/spares_bad.log
 	grep "FAIL: spare_x00y00_flop_0/CLK is not on the core_clk tree" $(WORK_HOME)/spares_bad.log
 
+# A used gate left off the list is judged as a free spare, whose output must be open.
+check-spares-used-bad:
+	@test -n "$(SPARE_USED)" || { echo "FAIL: SPARE_USED names no list of used spares"; exit 1; }
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/spares_used_bad/leave_out.py --used $(SPARE_USED) --role logic \
+		--out $(WORK_HOME)/spares_used_bad.txt
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SPARE_DB) --config flow/config.mk \
+		--used $(WORK_HOME)/spares_used_bad.txt > $(WORK_HOME)/spares_used_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: spare_[^ ]* drives " $(WORK_HOME)/spares_used_bad.log
+
 # Counted as scan flops, the spares must break the chain trace.
 scan-shift-spares-bad:
 	mkdir -p $(WORK_HOME)
 	scripts/run_scan_shift.sh --keep-spares $(PLACED) > $(WORK_HOME)/scan_shift_spares_bad.log 2>&1; test $$? -eq 1
-	grep "of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_spares_bad.log
+	grep "Error: .* of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_spares_bad.log
+
+# A spare flop on a chain but left off the list of used spares must break the chain trace.
+scan-shift-used-bad:
+	@test -n "$(SPARE_USED)" || { echo "FAIL: SPARE_USED names no list of used spares"; exit 1; }
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/spares_used_bad/leave_out.py --used $(SPARE_USED) --role register --chained \
+		--out $(WORK_HOME)/scan_shift_used_bad.txt
+	scripts/run_scan_shift.sh --used $(WORK_HOME)/scan_shift_used_bad.txt $(SPARE_DB) \
+		> $(WORK_HOME)/scan_shift_used_bad.log 2>&1; test $$? -eq 1
+	grep "Error: .* of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_used_bad.log
 
 # Load and read-path setup slack of every used SRAM output at the slow corner, on the sign-off's
 # database and extraction. Each load must stay within 90% of the macro's limit.
@@ -115,7 +149,9 @@ sram-loads-bad:
 	grep "FAIL: .* SRAM outputs carry more than 90% of their limit" $(WORK_HOME)/sram_loads_bad.log
 
 spare-listing:
-	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --listing $(VIEWS)/spare_listing.txt
+	mkdir -p $(VIEWS)
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --used $(SPARE_USED_LIST) \
+		--listing $(VIEWS)/spare_listing.txt
 
 clock-report:
 	python3 scripts/clock_report.py --odb $(CLOCKED)
@@ -174,9 +210,9 @@ feed-points:
 	$(OPENROAD_PYTHON) scripts/feed_points.py --odb $(FINAL) --pitch 300 --width 20 --offset 75 225
 
 stage-slack:
-	python3 scripts/stage_slack.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_OUT) --out $(VIEWS)/stage_slack.txt \
-		$(if $(wildcard $(ECO_RESULTS)/6_final.odb),--eco-logs $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT) \
-		--eco-reports $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT))
+	python3 scripts/stage_slack.py --logs $(BASE_WORK)/logs/ihp-sg13g2/$(DESIGN)/base \
+		--reports $(BASE_WORK)/reports/ihp-sg13g2/$(DESIGN)/base --signoff $(SIGNOFF_OUT) --out $(VIEWS)/stage_slack.txt \
+		--eco-logs $(ECO_LOGS) --eco-reports $(ECO_REPORTS)
 
 stage-slack-bad:
 	mkdir -p $(WORK_HOME)
@@ -228,49 +264,178 @@ drc-extra-bad:
 	python3 scripts/count_markers.py tests/cases/drc_bad/markers.lyrdb > $(WORK_HOME)/drc_extra_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: 1 markers of rule M1.b" $(WORK_HOME)/drc_extra_bad.log
 
-# closure on the routed database
-# The ECO stage repairs slew, capacitance, setup and hold against extracted parasitics on a copy of the
-# final database in a variant of its own, and the flow's own final steps then report it and write GDS.
-ECO_VARIANT = $(FLOW_VARIANT)_eco
+# base
+# Release 1.2 is a metal-only change of release 1.1. The base is built by the 1.1 commit's own flow in a
+# copy of that commit with its own build folder, and nothing goes on unless its databases and GDS are
+# those that the 1.1 record gives.
+BASE_COMMIT = 4300ff58078a8ca6610b8eec5e3b62ec5b90a4f9
+BASE_DIR = $(CURDIR)/build/base
+BASE_WORK = $(BASE_DIR)/build/flow
+BASE_RESULTS = $(BASE_WORK)/results/ihp-sg13g2/$(DESIGN)
+BASE_PLACED = $(BASE_RESULTS)/base/3_3_place_gp.odb
+BASE_CLOCKED = $(BASE_RESULTS)/base/4_1_cts.odb
+BASE_SIGNED = $(BASE_RESULTS)/base_eco/6_final.odb
+BASE_GDS = $(BASE_RESULTS)/base_eco/6_final.gds
+BASE_SIGNOFF = $(BASE_DIR)/build/signoff/signed
+BASE_LIST = flow/base_1.1.sha1
+
+.PHONY: base base-build base-check base-check-bad base-extract
+
+base:
+	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) > /dev/null 2>&1 \
+		|| $(MAKE) --no-print-directory base-build
+	$(MAKE) --no-print-directory base-check
+
+# The copy's make runs apart from this one, so that none of this Makefile's settings reach it.
+base-build:
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/src $(BASE_DIR)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	ln -s ../build $(BASE_DIR)/src/build
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_DIR)/src eco > $(BASE_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(BASE_DIR)/eco.log; exit 1; }
+
+base-check:
+	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) | tee $(BASE_DIR)/base_check.txt
+
+# A base whose signed database is another build's, and whose GDS has one cell shape moved, must fail.
+base-check-bad:
+	mkdir -p $(WORK_HOME)
+	$(PYTHON_EXE) tests/cases/gds_layers_bad/move_shape.py --gds $(BASE_GDS) --out $(WORK_HOME)/base_bad.gds \
+		--top $(DESIGN) --layer 1/0 --cell sg13g2_a21o_1
+	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) \
+		--file base_eco/6_final.odb=$(BASE_RESULTS)/base/6_final.odb --file base_eco/6_final.gds=$(WORK_HOME)/base_bad.gds \
+		> $(WORK_HOME)/base_check_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: base_eco/6_final.odb 2786bd3f" $(WORK_HOME)/base_check_bad.log
+	grep "FAIL: base_eco/6_final.gds" $(WORK_HOME)/base_check_bad.log
+
+# The sign-off extraction of the signed base, by the 1.1 configuration in the copy.
+base-extract: base
+	cd $(BASE_DIR)/src && signoff run signoff/modulation_engine.toml -D variant=base_eco --only parasitics \
+		--out $(BASE_SIGNOFF) > $(BASE_DIR)/extract.log 2>&1 || { tail -20 $(BASE_DIR)/extract.log; exit 1; }
+
+# metal-only change
+# The RTL of 1.2 is synthesized in a variant of its own, and the patch program finds its cut points in
+# the signed base. The stage then builds the patch from free spares, stitches the new registers into
+# the scan chains and routes the changed nets on Metal2 and Metal3 with every other net held. The
+# flow's own final steps report the result and write its GDS.
+ECO_VARIANT = flags
+ECO_DIR = build/eco/$(ECO_VARIANT)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 SIGNED = $(ECO_RESULTS)/6_final.odb
+SPARE_USED_LIST = $(ECO_REPORTS)/6_spare_eco_used.txt
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
+STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARE_GATES := $(shell sed -n 's/^export SPARE_GATES = //p' flow/config.mk)
+SPARE_FLOP := $(shell sed -n 's/^export SPARE_FLOP = //p' flow/config.mk)
+SPARE_PATTERN := $(shell sed -n 's/^export SPARE_PATTERN = //p' flow/config.mk)
+SPARE_DIODE := $(shell sed -n 's/^export SPARE_DIODE = //p' flow/config.mk)
+# the library's fanout limit, which a rewired net must keep
+SPARE_MAX_FANOUT = 8
+# the flow's hold margin, which a new scan hop must keep at every corner
+SCAN_HOLD_MARGIN = 0.03
+SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
+SPARE_FLOP_CELL = $(firstword $(subst :, ,$(SPARE_FLOP)))
+SLOW = slow_1p08V_125C
 
-eco: final
-	$(MAKE) --no-print-directory $(SIGNED)
+.PHONY: eco eco-synth eco-tables eco-patch eco-stage eco-timing compare-layers compare-layers-bad
 
-$(SIGNED): $(RESULTS)/6_final.odb
+eco-synth:
+	$(ORFS_ECO) synth
+
+# Setup slack of every net at slow in functional mode, and shift-mode hold of every scan hop at each
+# corner, on the signed base and its extraction. Each corner is timed in a session of its own.
+eco-tables: base-extract
+	mkdir -p $(ECO_DIR)
+	ECO_ODB=$(BASE_SIGNED) ECO_SDC=flow/constraints/func.sdc ECO_MODE=func ECO_SPEF=$(BASE_SIGNOFF)/parasitics/$(SLOW).spef \
+		ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(SLOW)))" ECO_OUT=$(ECO_DIR)/net_slack.txt \
+		ECO_PATTERN='$(SPARE_PATTERN)' ECO_DIODE=$(SPARE_DIODE) openroad -no_splash -exit scripts/eco_net_slack.tcl
+	$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(BASE_SIGNED) ECO_SDC=flow/constraints/shift.sdc \
+		ECO_SPEF=$(BASE_SIGNOFF)/parasitics/$(corner).spef ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" \
+		ECO_CORNER=$(corner) ECO_OUT=$(ECO_DIR)/hops_$(corner).txt openroad -no_splash -exit scripts/eco_scan_hops.tcl &&) true
+
+eco-patch: eco-synth eco-tables
+	python3 scripts/eco_patch.py --old $(BASE_RESULTS)/base_eco/6_final.v --new $(ECO_RESULTS)/1_2_yosys.v --top $(DESIGN) \
+		--liberty $(STDCELL_TYP) --kinds $(SPARE_KINDS) --flop $(SPARE_FLOP_CELL) --hold scan_enable=0 --hold test_mode=0 \
+		--net-slack $(ECO_DIR)/net_slack.txt --work $(ECO_DIR)/patch --out $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+
+# The stage starts from the signed base and writes the flow's 6_1_fill files.
+eco-stage:
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	signoff run signoff/modulation_engine.toml -D variant=$(FLOW_VARIANT) --only parasitics --out build/signoff/eco-input
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_PARASITICS=$(CURDIR)/build/signoff/eco-input/parasitics
+	cp $(BASE_SIGNED) $(ECO_RESULTS)/6_eco_input.odb
+	for name in 6_eco_input 6_1_fill 6_final; do cp $(BASE_RESULTS)/base_eco/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
+		ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.json SPARE_MAX_FANOUT=$(SPARE_MAX_FANOUT) \
+		ECO_HOPS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(CURDIR)/$(ECO_DIR)/hops_$(corner).txt)" \
+		SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN) ECO_ROUTE_WORK=$(CURDIR)/$(ECO_DIR)/route
 	$(ORFS_ECO) do-6_report do-gds
+	python3 scripts/compare_wiring.py --start $(BASE_RESULTS)/base_eco/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+		--out $(ECO_DIR)/changed_nets.txt | tee $(ECO_DIR)/changed_nets.log
+
+eco: eco-patch
+	$(MAKE) --no-print-directory eco-stage
+	$(MAKE) --no-print-directory compare-layers
+
+# Masks of every layer below Metal1, the cells' own shapes on the metal and via layers, and the layers
+# from Via3 upward must stay those of 1.1.
+GDS_BEFORE = $(BASE_GDS)
+GDS_AFTER = $(ECO_RESULTS)/6_final.gds
+KEEP = base,Metal4,Via3,Via4,Metal5,TopVia1,TopMetal1
+LAYERS_TIMEOUT = 1200
+
+compare-layers:
+	mkdir -p $(ECO_DIR)
+	timeout $(LAYERS_TIMEOUT) $(PYTHON_EXE) scripts/compare_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) \
+		--top $(DESIGN) --keep $(KEEP) --threads 4 --out $(ECO_DIR)/layers.txt
+
+# The bad copy of GDS_BEFORE has one Activ shape of one placed sg13g2_a21o_1 moved by 0.5 um.
+compare-layers-bad:
+	mkdir -p $(WORK_HOME)
+	$(PYTHON_EXE) tests/cases/gds_layers_bad/move_shape.py --gds $(GDS_BEFORE) --out $(WORK_HOME)/gds_layers_bad.gds \
+		--top $(DESIGN) --layer 1/0 --cell sg13g2_a21o_1
+	timeout $(LAYERS_TIMEOUT) $(PYTHON_EXE) scripts/compare_layers.py --before $(GDS_BEFORE) \
+		--after $(WORK_HOME)/gds_layers_bad.gds --top $(DESIGN) --keep $(KEEP) --threads 4 \
+		> $(WORK_HOME)/gds_layers_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL: kept layers changed: Activ.drawing 1/0$$" $(WORK_HOME)/gds_layers_bad.log
+
+# Setup and hold at each changed endpoint, the new scan data pins and the scan data pins after them,
+# in both modes at every corner, one corner a session, with the sign-off extraction.
+eco-timing:
+	rm -f $(ECO_DIR)/timing.txt
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(SIGNED) ECO_SDC=flow/constraints/$(mode).sdc \
+		ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef \
+		ECO_PINS=$(ECO_REPORTS)/6_spare_eco_pins_$(mode).txt ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" \
+		openroad -no_splash -exit scripts/eco_timing.tcl | grep "^$(corner) " | sed "s/^/$(mode) /" >> $(ECO_DIR)/timing.txt &&)) true
+	cat $(ECO_DIR)/timing.txt
 
 # Every part runs however an earlier one ended, and the target fails if any of them did. The sign-off
-# judges the database after the ECO stage. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# judges the database after the metal-only stage. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory view-lef || status=1; \
 	signoff run signoff/modulation_engine.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory base-check-bad || status=1; \
+	$(MAKE) --no-print-directory compare-layers-bad || status=1; \
+	$(MAKE) --no-print-directory eco-timing || status=1; \
 	scripts/run_latency.sh || status=1; \
 	scripts/run_reset_x.sh || status=1; \
-	scripts/run_scan_shift.sh $(SIGNED) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	scripts/run_scan_shift.sh --used $(SPARE_USED_LIST) $(SIGNED) || status=1; \
+	$(MAKE) --no-print-directory scan-shift-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCKED=$(BASE_CLOCKED) || status=1; \
 	$(MAKE) --no-print-directory clock-report-routed || status=1; \
 	$(MAKE) --no-print-directory clock-report-routed-bad || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(SIGNED) SPARE_USED=$(SPARE_USED_LIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
 	$(MAKE) --no-print-directory broadcast-fanout FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory current-density FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory stage-slack || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory check-spares SPARE_USED=$(SPARE_USED_LIST) || status=1; \
+	$(MAKE) --no-print-directory check-spares-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
 	$(MAKE) --no-print-directory sram-loads || status=1; \
 	$(MAKE) --no-print-directory sram-loads-bad || status=1; \
 	exit $$status
@@ -359,18 +524,18 @@ reset-x:
 	scripts/run_reset_x.sh
 
 scan-shift:
-	scripts/run_scan_shift.sh $(PLACED)
+	scripts/run_scan_shift.sh $(if $(SPARE_USED),--used $(SPARE_USED)) $(PLACED)
 
 # runs/routed.png, the README's picture, is written by this target from the signed database
 picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(SIGNED) IMAGE=runs/routed.png openroad -no_splash -exit flow/scripts/layout_image.tcl
 
-# runs/units.png is written by this target from the database before the ECO stage, which still has the
-# synthesis hierarchy. klayout, which draws it, is in the Python named by PYTHON_EXE.
+# runs/units.png is written by this target from the base's database before its closing ECO, which
+# still has the synthesis hierarchy. klayout, which draws it, is in the Python named by PYTHON_EXE.
 .PHONY: picture-units
 picture-units:
 	mkdir -p $(WORK_HOME)
-	$(OPENROAD_PYTHON) scripts/unit_image.py --odb $(FINAL) --json $(WORK_HOME)/units.json
+	$(OPENROAD_PYTHON) scripts/unit_image.py --odb $(BASE_RESULTS)/base/6_final.odb --json $(WORK_HOME)/units.json
 	$(PYTHON_EXE) scripts/unit_image.py --json $(WORK_HOME)/units.json --image runs/units.png
 
 ci: model-test bench-signoff latency reset-x
@@ -389,86 +554,8 @@ ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory drc-extra-bad
 	$(MAKE) --no-print-directory scan-shift
 
-# metal-only ECO trial
-# The trial's RTL, bench and document changes in eco/TRIAL are applied to a copy, which is synthesized
-# in a variant of its own. The patch is then built from free spares of the signed database, routed on
-# the metal and via layers, and judged by its own sign-off configuration. The release's files stay as
-# they are, so make rebuilds the start database unchanged.
-TRIAL = error_flag
-TRIAL_VARIANT = $(FLOW_VARIANT)_$(TRIAL)
-TRIAL_DIR = build/eco/$(TRIAL)
-TRIAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/$(TRIAL_VARIANT)
-TRIAL_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(TRIAL_VARIANT)
-TRIAL_PATCHES = $(sort $(wildcard eco/$(TRIAL)/*.patch))
-TRIAL_OUT = build/signoff/$(TRIAL)
-ORFS_TRIAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TRIAL_VARIANT)
-STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SPARE_GATES := $(shell sed -n 's/^export SPARE_GATES = //p' flow/config.mk)
-SPARE_FLOP := $(shell sed -n 's/^export SPARE_FLOP = //p' flow/config.mk)
-# the library's fanout limit, which a rewired net must keep
-SPARE_MAX_FANOUT = 8
-SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
-SPARE_FLOP_CELL = $(firstword $(subst :, ,$(SPARE_FLOP)))
-
-.PHONY: eco-trial eco-trial-copy eco-trial-synth eco-trial-patch eco-trial-signoff
-
-eco-trial-copy:
-	rm -rf $(TRIAL_DIR)/src
-	mkdir -p $(TRIAL_DIR)/src
-	cp -r rtl tb model doc tests design.json $(TRIAL_DIR)/src/
-	for patch in $(TRIAL_PATCHES); do patch -p1 -d $(TRIAL_DIR)/src < $$patch || exit 1; done
-	python3 scripts/eco_design.py --copy $(TRIAL_DIR)/src --out $(TRIAL_DIR)/design.json
-
-eco-trial-synth: eco-trial-copy
-	$(ORFS_TRIAL) synth VERILOG_FILES="$(addprefix $(CURDIR)/$(TRIAL_DIR)/src/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))"
-
-eco-trial-patch: eco-trial-synth
-	python3 scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(TRIAL_RESULTS)/1_2_yosys.v --top $(DESIGN) \
-		--liberty $(STDCELL_TYP) --kinds $(SPARE_KINDS) --flop $(SPARE_FLOP_CELL) --hold scan_enable=0 --hold test_mode=0 \
-		--work $(TRIAL_DIR)/patch --out $(TRIAL_DIR)/patch.json | tee $(TRIAL_DIR)/patch.log
-
-# The stage starts from the signed database and writes the flow's 6_1_fill files, from which the flow's
-# own final steps report the design and write its GDS.
-eco-trial: eco-trial-patch
-	mkdir -p $(TRIAL_RESULTS)
-	cp $(SIGNED) $(TRIAL_RESULTS)/6_eco_input.odb
-	for name in 6_eco_input 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$name.sdc; done
-	$(ORFS_TRIAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
-		ECO_PATCH=$(CURDIR)/$(TRIAL_DIR)/patch.json SPARE_MAX_FANOUT=$(SPARE_MAX_FANOUT)
-	$(ORFS_TRIAL) do-6_report do-gds
-	python3 scripts/compare_wiring.py --start $(ECO_RESULTS)/6_final.def --eco $(TRIAL_RESULTS)/6_final.def \
-		--out $(TRIAL_DIR)/changed_nets.txt | tee $(TRIAL_DIR)/changed_nets.log
-	scripts/run_scan_shift.sh $(TRIAL_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco-trial-signoff
-
-# The stricter antenna deck and the kit's extra DRC deck on the trial's GDS, outside eco-trial because
-# they take over two hours together.
-.PHONY: eco-trial-layout
-eco-trial-layout:
-	status=0; \
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(TRIAL_RESULTS)/6_final.gds \
-		ANTENNA_STRICT=build/antenna-strict/$(TRIAL) || status=1; \
-	$(MAKE) --no-print-directory drc-extra ECO_RESULTS=$(TRIAL_RESULTS) DRC_EXTRA=build/drc-extra/$(TRIAL) || status=1; \
-	exit $$status
-
-eco-trial-signoff:
-	signoff run signoff/modulation_engine-$(TRIAL).toml -D variant=$(TRIAL_VARIANT) -D start=$(ECO_VARIANT) \
-		$(SIGNOFF_ARGS) --out $(TRIAL_OUT)
-
 # The patch program's small cases: a good change that must be proved, and three bad ones that must fail.
 .PHONY: eco-patch-cases
 eco-patch-cases:
 	mkdir -p $(WORK_HOME)/eco_patch_cases
 	WORK=$(WORK_HOME)/eco_patch_cases bash tests/cases/eco_patch/run_cases.sh
-
-# Setup and hold at each endpoint of the trial's changed logic, one corner a session, with the trial
-# sign-off's extraction.
-.PHONY: eco-trial-timing
-eco-trial-timing:
-	rm -f $(TRIAL_DIR)/timing.txt
-	$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(TRIAL_RESULTS)/6_final.odb ECO_SDC=flow/constraints/func.sdc ECO_MODE=func \
-		ECO_CORNER=$(corner) ECO_SPEF=$(TRIAL_OUT)/parasitics/$(corner).spef ECO_PINS=$(TRIAL_REPORTS)/6_spare_eco_pins.txt \
-		ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" openroad -no_splash -exit scripts/eco_timing.tcl \
-		| grep "^$(corner) " >> $(TRIAL_DIR)/timing.txt &&) true
-	cat $(TRIAL_DIR)/timing.txt
