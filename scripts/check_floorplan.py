@@ -12,6 +12,8 @@ import sys
 
 import odb
 
+from spare_use import UsedError, read_used
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
 SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -321,15 +323,27 @@ def sinks(net):
     return terms, ports
 
 
-def check_scan(report, block, spare_pattern):
+def check_scan(report, block, spare_pattern, used_path):
     group = "scan"
+    used = {}
+    if used_path is not None:
+        try:
+            used = read_used(used_path, block)
+        except UsedError as error:
+            for message in str(error).splitlines():
+                report.check(group, False, message)
+            return
+    # Spare flops are of the scan type and on no chain, except those that the ECO stitched into one.
+    stitched = {name: chain for name, (role, chain) in used.items() if role == "register" and chain is not None}
     scan_type = [inst for inst in block.getInsts()
                  if inst.getMaster().findMTerm("SCD") and inst.getMaster().findMTerm("SCE")]
-    # spare flops are of the scan type and on no chain
     spares = {inst.getName() for inst in scan_type
-              if spare_pattern and fnmatch.fnmatchcase(inst.getName(), spare_pattern)}
+              if spare_pattern and fnmatch.fnmatchcase(inst.getName(), spare_pattern)
+              and inst.getName() not in stitched}
     scan_cells = {inst.getName(): inst for inst in scan_type if inst.getName() not in spares}
     print(f"{len(spares)} spare flops matching {spare_pattern or 'no pattern'} left out of the scan group")
+    if used_path is not None:
+        print(f"{len(stitched)} used spare flops on chains, from {used_path}")
     latches = [inst for inst in block.getInsts() if inst.getMaster().getName() == LOCKUP]
     report.check(group, len(latches) == 1, f"{len(latches)} lockup latches, where one is expected")
     for inst in scan_cells.values():
@@ -365,7 +379,24 @@ def check_scan(report, block, spare_pattern):
     lengths = [len(chain) for chain in flops]
     report.check(group, sum(lengths) == len(scan_cells),
                  f"the chains hold {sum(lengths)} of {len(scan_cells)} scan flops")
-    report.check(group, lengths and max(lengths) - min(lengths) <= 1, f"chains are unbalanced: {lengths}")
+
+    # A used spare flop sits on its listed chain between two core flops, and the balance is the one
+    # that scan insertion left before the ECO.
+    chain_of = {inst.getName(): index for index, chain in enumerate(flops) for inst in chain}
+    for name, index in sorted(stitched.items()):
+        if not report.check(group, chain_of.get(name) == index, f"{name} is listed on chain {index} but is on "
+                            + (f"chain {chain_of[name]}" if name in chain_of else "no chain")):
+            continue
+        chain = chains[index]
+        position = [inst.getName() for inst in chain].index(name)
+        neighbours = [chain[position - 1], chain[position + 1]] if 0 < position < len(chain) - 1 else []
+        report.check(group, len(neighbours) == 2 and all(
+            inst.getMaster().getName() != LOCKUP and inst.getName() not in stitched
+            and clock_root(inst.findITerm("CLK")) == "core_clk" for inst in neighbours),
+                     f"{name} does not sit between two core flops of chain {index}")
+    added = collections.Counter(stitched.values())
+    balance = [length - added[index] for index, length in enumerate(lengths)]
+    report.check(group, lengths and max(balance) - min(balance) <= 1, f"chains are unbalanced: {lengths}")
     for index, chain in enumerate(flops):
         if chain:
             report.check(group, "stage1_q" not in chain[-1].getName(),
@@ -391,7 +422,8 @@ def check_scan(report, block, spare_pattern):
         report.check(group, len(fabric) == positions[0],
                      f"{len(fabric)} fabric flops, of which {positions[0]} start chain {CHAINS - 1}")
     report.done(group, f"{CHAINS} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-                f"one lockup latch after {positions[0] if positions else 0} fabric flops")
+                f"one lockup latch after {positions[0] if positions else 0} fabric flops"
+                + (f", {len(stitched)} used spare flops" if used_path is not None else ""))
 
 
 def main():
@@ -404,6 +436,7 @@ def main():
                                        "utilization, pins, scan")
     parser.add_argument("--spare-pattern", help="names of the spare cells, in place of the config's SPARE_PATTERN "
                                                 "(empty: none)")
+    parser.add_argument("--used", help="the ECO stage's list of used spares")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -419,7 +452,7 @@ def main():
         "keep-outs": lambda report: check_keepouts(report, block, settings),
         "utilization": lambda report: check_utilization(report, block),
         "pins": lambda report: check_pins(report, block),
-        "scan": lambda report: check_scan(report, block, spare_pattern),
+        "scan": lambda report: check_scan(report, block, spare_pattern, args.used),
     }
     chosen = args.only.split(",") if args.only else list(groups)
     unknown = [name for name in chosen if name not in groups]

@@ -12,6 +12,8 @@ import sys
 
 import odb
 
+from spare_use import UsedError, read_used
+
 GROUP = re.compile(r"^(spare_x\d+y\d+)_")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 MAX_DISTANCE_UM = 110.0
@@ -70,11 +72,104 @@ def clock_root(iterm):
     return None
 
 
+def source_port(net):
+    """The input port that a net leads back to through buffers."""
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        source = driver(net)
+        if source is None or not re.match(r"^sg13g2_(buf|dlygate)", source.getInst().getMaster().getName()):
+            return None
+        net = source.getInst().findITerm("A").getNet()
+    return None
+
+
+def group_tie(net, group):
+    """The tie cell of the group that drives a net, if any."""
+    source = driver(net) if net else None
+    tie = source.getInst() if source else None
+    if tie is not None and tie.getMaster().getName() in TIES and tie.getName().startswith(group + "_"):
+        return tie
+    return None
+
+
+def has_source(net):
+    return driver(net) is not None or any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms())
+
+
+def has_loads(net, output):
+    return any(term != output for term in net.getITerms()) or any(
+        bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms())
+
+
+def judge_used(inst, group, role, chain, tie_fanout):
+    """Faults of a spare that the ECO has used, by its role."""
+    name = inst.getName()
+    faults = []
+    terms = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()
+             if iterm.getSigType() not in ("POWER", "GROUND")}
+    if role == "tie":
+        for iterm in terms.values():
+            net = iterm.getNet()
+            loads = [term for term in net.getITerms() if term != iterm] if net else []
+            if not loads or len(loads) > tie_fanout:
+                faults.append(f"{name} ties {len(loads)} pins")
+        return faults
+    if role == "diode":
+        for pin, iterm in terms.items():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND") or not has_source(net):
+                faults.append(f"{name}/{pin} is on no signal net")
+            elif group_tie(net, group):
+                faults.append(f"{name}/{pin} is on a tie net of its group")
+        return faults
+
+    if role == "logic" and inst.isDoNotTouch():
+        faults.append(f"{name} is used and still dont_touch")
+    tied = []
+    for pin, iterm in sorted(terms.items()):
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is None or not has_loads(net, iterm):
+                faults.append(f"{name}/{pin} drives no load")
+            continue
+        if role == "register" and pin == "CLK":
+            if clock_root(iterm) != "core_clk":
+                faults.append(f"{name}/CLK is not on the core_clk tree")
+            continue
+        if net is None or not has_source(net):
+            faults.append(f"{name}/{pin} is not driven")
+            continue
+        tie = group_tie(net, group)
+        if role == "register" and pin == "RESET_B":
+            continue
+        if role == "register" and pin in ("SCD", "SCE") and chain is None:
+            if tie is None:
+                faults.append(f"{name}/{pin} is not tied in its group, but the register is on no chain")
+            elif pin == "SCE" and tie.getMaster().getName() != "sg13g2_tielo":
+                faults.append(f"{name}/SCE is tied to the wrong level")
+            continue
+        if role == "register" and pin == "SCE" and source_port(net) != "scan_enable":
+            faults.append(f"{name}/SCE is not driven from scan_enable, but the register is on chain {chain}")
+        elif tie is not None and role == "register":
+            faults.append(f"{name}/{pin} is still tied in its group")
+        elif tie is not None:
+            tied.append(pin)
+    # A gate can keep some inputs on its group's tie, for instance a NOR2 used as an inverter.
+    if role == "logic" and tied and len(tied) == sum(1 for iterm in terms.values() if iterm.isInputSignal()):
+        faults.append(f"{name} is used but every input is still tied in its group")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--listing", help="write the spare listing to this file")
+    parser.add_argument("--used", help="the ECO stage's list of used spares")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -93,6 +188,16 @@ def main():
         raise SystemExit(f"FAIL: {args.odb} holds no design")
     block = db.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
+
+    used = {}
+    if args.used is not None:
+        try:
+            used = read_used(args.used, block)
+        except UsedError as error:
+            for message in str(error).splitlines():
+                print(f"FAIL: {message}")
+            print("spare check: FAILED")
+            return 1
 
     failures = []
     groups = collections.defaultdict(list)
@@ -124,6 +229,10 @@ def main():
         spare_area += sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members) / unit / unit
         for inst in members:
             master = inst.getMaster().getName()
+            if inst.getName() in used:
+                role, chain = used[inst.getName()]
+                failures += judge_used(inst, name, role, chain, tie_fanout)
+                continue
             is_flop = master in flops
             if inst.isDoNotTouch() == is_flop:
                 failures.append(f"{inst.getName()} is {'' if is_flop else 'not '}dont_touch")
@@ -199,21 +308,53 @@ def main():
     print(f"farthest cell from a group: {farthest:.1f} um ({farthest_cell.getName() if farthest_cell else '-'}); "
           f"pitch of the groups {pitches['x']:.1f} um in x and {pitches['y']:.1f} um in y")
 
+    # used and free spares by kind
+    by_kind = collections.Counter(inst.getMaster().getName() for members in groups.values() for inst in members)
+    used_by_kind = collections.Counter(block.findInst(name).getMaster().getName() for name in used)
+    reach = {}
+    for kind in by_kind:
+        free_places = [places[name] for name, members in groups.items()
+                       if any(inst.getMaster().getName() == kind and inst.getName() not in used for inst in members)]
+        reach[kind] = f"{farthest:.1f}"
+        if not free_places:
+            reach[kind] = "none"
+        elif len(free_places) < len(groups):
+            distance = max(min(math.hypot(x - gx, y - gy) for gx, gy in free_places) for x, y in map(centre, cells))
+            reach[kind] = f"{distance / unit:.1f}"
+    table = [f"{kind} {count} {used_by_kind[kind]} {count - used_by_kind[kind]} {reach[kind]}"
+             for kind, count in sorted(by_kind.items())]
+    if args.used is not None:
+        print(f"{len(used)} spares used, {total - len(used)} free")
+        print("kind cells used free farthest_um (from the nearest group with a free one)")
+        print("\n".join(table))
+
     if args.listing:
-        by_kind = collections.Counter()
+        marked = args.used is not None
         with open(args.listing, "w") as listing:
             listing.write(f"# spare cells of {args.odb}, written by scripts/check_spares.py\n")
-            listing.write("cell kind group x_um y_um\n")
+            if marked:
+                listing.write(f"# used spares from {args.used}\n")
+            listing.write("cell kind group x_um y_um" + (" use chain\n" if marked else "\n"))
             for name, members in sorted(groups.items()):
                 for inst in sorted(members, key=lambda inst: inst.getName()):
                     x, y = inst.getLocation()
                     kind = inst.getMaster().getName()
-                    by_kind[kind] += 1
-                    listing.write(f"{inst.getName()} {kind} {name} {x / unit:.2f} {y / unit:.2f}\n")
-            listing.write("\nkind count\n")
-            for kind, count in sorted(by_kind.items()):
-                listing.write(f"{kind} {count}\n")
-            listing.write(f"total {total}\n")
+                    listing.write(f"{inst.getName()} {kind} {name} {x / unit:.2f} {y / unit:.2f}")
+                    if marked:
+                        role, chain = used.get(inst.getName(), ("free", None))
+                        listing.write(f" {role} {'-' if chain is None else chain}")
+                    listing.write("\n")
+            if marked:
+                # farthest_um is the largest distance from a standard cell to the nearest group that
+                # still holds a free cell of the kind
+                listing.write("\nkind count used free farthest_um\n")
+                listing.write("\n".join(table) + "\n")
+                listing.write(f"total {total} {len(used)} {total - len(used)} -\n")
+            else:
+                listing.write("\nkind count\n")
+                for kind, count in sorted(by_kind.items()):
+                    listing.write(f"{kind} {count}\n")
+                listing.write(f"total {total}\n")
 
     for message in failures[:40]:
         print(f"FAIL: {message}")

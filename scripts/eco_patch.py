@@ -6,6 +6,7 @@ import collections
 import fnmatch
 import glob
 import json
+import math
 import os
 import random
 import re
@@ -20,6 +21,11 @@ BLOCK_BITS = 64
 SIM_BITS = SIM_BLOCKS * BLOCK_BITS
 SIM_MASK = (1 << SIM_BITS) - 1
 MAX_WALK_ROUNDS = 80
+EXACT_DEPTH = 1
+EXACT_COST = 3
+SLACK_FLOOR_NS = 0.5
+SLACK_STEP_NS = 0.1
+DISTANCE_STEP_UM = 50.0
 RARE_HITS = 64
 WITNESSES = 48
 SAT_TIMEOUT_S = 300
@@ -925,8 +931,9 @@ def describe(key):
 # patch search
 
 class Patcher:
-    def __init__(self, aig, simulator, prover, old, new, new_registers, kept, clock_nodes):
+    def __init__(self, aig, simulator, prover, old, new, new_registers, kept, clock_nodes, net_costs=None):
         self.aig = aig
+        self.net_costs = net_costs or {}
         self.simulator = simulator
         self.prover = prover
         self.old = old
@@ -989,7 +996,16 @@ class Patcher:
             level = 2 if list(model.functions.values()) == [("var", "A")] else 1
         else:
             level = 3
-        return (int(inverted), level, len(self.old.loads.get(bit, [])), self.old.netlist.bit_name[bit])
+        # Among equal nets, one with setup slack to spare and a free spare nearby keeps the patch short
+        # and off the critical paths.
+        name = self.old.netlist.bit_name[bit]
+        short, far = 0, 0
+        if name in self.net_costs:
+            slack, distance = self.net_costs[name]
+            if slack is not None:
+                short = math.ceil(max(0.0, SLACK_FLOOR_NS - slack) / SLACK_STEP_NS)
+            far = int(distance // DISTANCE_STEP_UM)
+        return (int(inverted), level, short, far, len(self.old.loads.get(bit, [])), name)
 
     def support(self, literal):
         return self.supports.of(literal)
@@ -1037,6 +1053,7 @@ class Patcher:
             self.cuts = {}
             self.gates = set()
             self.decomposed = []
+            self.rebuilt = []
             outputs = []
             for target in targets:
                 if target["kind"] == "reset":
@@ -1103,6 +1120,13 @@ class Patcher:
         if self.aig.is_leaf(literal):
             raise Fail(f"new net {label} ({node_name}) has no net in the old netlist")
         value = self.decompose(literal, label)
+        if value is None and not self.fresh_support(literal):
+            # A function that synthesis built anew often equals a gate or two on old nets (an overflow
+            # test on the nets of the saturation it sits beside), which keeps the patch small and local.
+            choice = self.interval(literal, literal, depth=EXACT_DEPTH)
+            if choice is not None and choice["cost"] <= EXACT_COST:
+                value = self.realize(choice, literal, literal, label)
+                self.rebuilt.append(f"{label} from {self.describe_choice(choice)}")
         if value is None:
             driver = self.new.driver.get(bit)
             if driver is None or driver[0] == "<port>" or self.new.kind[driver[0]] != "comb":
@@ -1244,6 +1268,18 @@ class Patcher:
             self.oblige(self.aig.conjoin(low, literal ^ 1), 0, key)
             self.oblige(self.aig.conjoin(literal, high ^ 1), 0, key)
         return self.build(choice, label)
+
+    def fresh_support(self, literal):
+        return any(name in self.new_registers for name in self.aig.support(literal))
+
+    def describe_choice(self, choice):
+        if choice["kind"] == "const":
+            return str(choice["value"])
+        if choice["kind"] == "single":
+            name = self.old.netlist.bit_name[choice["bit"]]
+            return ("~" if choice["inverted"] else "") + name
+        parts = [self.describe_choice(part) for part in choice["parts"]]
+        return "(" + f" {choice['kind']} ".join(parts) + ")"
 
     def decompose(self, literal, label):
         """Split a new function on its one new-register leaf and build both halves from old nets."""
@@ -1660,11 +1696,46 @@ class EcoRun:
         ordered = sorted(scores, key=lambda bit: (scores[bit][0], scores[bit][1], self.old_netlist.bit_name[bit]))
         return {bit: rank for rank, bit in enumerate(ordered)}
 
+    def net_costs(self):
+        """Setup slack and distance to the nearest free spare of each old net, by netlist name."""
+        if not self.args.net_slack:
+            return {}
+        nets = {}
+        spares = []
+        with open(self.args.net_slack) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                try:
+                    if fields[0] == "net" and len(fields) == 5:
+                        slack = None if fields[2] == "none" else float(fields[2])
+                        nets[fields[1].replace("\\", "")] = (slack, float(fields[3]), float(fields[4]))
+                        continue
+                    if fields[0] == "spare" and len(fields) == 5:
+                        spares.append((float(fields[3]), float(fields[4])))
+                        continue
+                except ValueError:
+                    pass
+                raise Fail(f"{self.args.net_slack} line {number} is not understood: {line.strip()}")
+        if not nets or not spares:
+            raise Fail(f"{self.args.net_slack} lists {len(nets)} nets and {len(spares)} free spares")
+        costs = {}
+        for name, (slack, x, y) in nets.items():
+            distance = min(math.hypot(x - sx, y - sy) for sx, sy in spares)
+            costs[name] = (slack, distance)
+        known = sum(1 for name in self.old_netlist.bit_name.values() if name in costs)
+        self.step(f"net costs: {len(nets)} nets with slack, {len(spares)} free spares, "
+                  f"{known} netlist nets matched")
+        if known == 0:
+            raise Fail(f"no net of {self.args.net_slack} matches a netlist name")
+        return costs
+
     def search(self):
         clock_literals = {role["literal"] >> 1 for role in self.old.roles.values() if role["clock"]}
         self.patcher = Patcher(self.aig, self.simulator, self.prover, self.old, self.new,
                                {leaf: self.new_netlist.display(cell) for leaf, cell in self.new_registers.items()},
-                               self.kept_nets(), clock_literals)
+                               self.kept_nets(), clock_literals, self.net_costs())
         self.outputs, rounds = self.patcher.run(
             self.targets(), lambda cell, cuts: self.neighbour_ranking(cell, cuts, "RESET_B"))
         self.step(f"cut points found in {rounds} round(s): {len(self.patcher.cuts)} cuts, "
@@ -1875,6 +1946,8 @@ class EcoRun:
                   f"({', '.join(names[:4])}{', ...' if len(names) > 4 else ''})")
         for text in self.patcher.decomposed:
             print(f"split: {text}")
+        for text in self.patcher.rebuilt:
+            print(f"rebuilt: {text}")
         print("cut points:")
         for cut in self.cuts:
             print(f"  {cut['net']:<32} = {'~' if cut['inverted'] else ''}{cut['equals']}")
@@ -1908,6 +1981,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--max-gates", type=int, default=200)
+    parser.add_argument("--net-slack", help="setup slack and place of every net and free spare, from eco_net_slack.tcl")
     run = EcoRun(parser.parse_args())
     run.read_libraries()
     run.read_designs()

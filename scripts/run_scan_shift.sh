@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# usage: scripts/run_scan_shift.sh [--scan-enable-low] [--expect CHAIN=LENGTH] [--keep-spares] [database.odb]
+# usage: scripts/run_scan_shift.sh [--scan-enable-low] [--expect CHAIN=LENGTH] [--keep-spares] [--used LIST] [database.odb]
 #   --scan-enable-low  shifts with scan_enable low, so every chain must fail
 #   --expect           replaces the traced length of one chain, so that chain must fail
 #   --keep-spares      counts the spare flops as scan flops, so the chain trace must fail
+#   --used             the ECO stage's list of used spares, whose registers on a chain count as scan flops
+# The work folder is build/scan unless SCAN_WORK names another.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -10,6 +12,7 @@ export TMPDIR=/tmp
 db=build/flow/results/ihp-sg13g2/modulation_engine/base/3_3_place_gp.odb
 plusargs=()
 spare_pattern='spare_*'
+used=
 declare -A override
 while [ $# -gt 0 ]; do
   case $1 in
@@ -19,6 +22,10 @@ while [ $# -gt 0 ]; do
       override[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
       shift ;;
     --keep-spares) spare_pattern= ;;
+    --used)
+      [ -n "${2:-}" ] || { echo "SCAN FAIL --used needs a file"; exit 2; }
+      used=$2
+      shift ;;
     -*) echo "SCAN FAIL unknown option $1"; exit 2 ;;
     *) db=$1 ;;
   esac
@@ -34,14 +41,21 @@ for file in "$db" "$lib" "${sram_models[@]}" tests/models/sg13g2_slgcp_1.sv; do
 done
 
 start=$(date +%s)
-out=build/scan/$(basename "$(dirname "$db")")/$(basename "$db" .odb)
-rm -rf $out/modulation_engine.v $out/chains.txt $out/cell_check_run.log $out/run.log
+out=${SCAN_WORK:-build/scan}/$(basename "$(dirname "$db")")/$(basename "$db" .odb)
+rm -rf $out/modulation_engine.v $out/chains.txt $out/used.txt $out/cell_check_run.log $out/run.log
 mkdir -p $out
 
+# used spares
+if [ -n "$used" ]; then
+  openroad -python -no_splash -exit scripts/spare_use.py --odb "$db" --used "$used" --out $out/used.txt \
+    > $out/used.log 2>&1 || { cat $out/used.log; echo "SCAN FAIL list of used spares"; exit 1; }
+  grep "used spares in" $out/used.log
+fi
+
 # netlist and chain trace
-SCAN_DB=$db SCAN_DIR=$out SCAN_SPARE_PATTERN=$spare_pattern openroad -no_splash -exit tests/scan_shift/write_netlist.tcl > $out/netlist.log 2>&1 \
+SCAN_DB=$db SCAN_DIR=$out SCAN_SPARE_PATTERN=$spare_pattern SCAN_USED=${used:+$out/used.txt} openroad -no_splash -exit tests/scan_shift/write_netlist.tcl > $out/netlist.log 2>&1 \
   || { cat $out/netlist.log; echo "SCAN FAIL netlist or chain trace"; exit 1; }
-grep "spare flops left out" $out/netlist.log
+grep -E "spare flops left out|scan flops are on a chain|chain lengths" $out/netlist.log
 cat $out/chains.txt
 
 # expected lengths from the trace
@@ -70,7 +84,7 @@ grep -q "^CELL PASS$" $out/cell_check_run.log || { echo "SCAN FAIL cell models";
 
 # simulation build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
-  --top-module scan_shift_tb -Mdir $out/obj -o scan_shift -j 8 \
+  --top-module scan_shift_tb -Mdir $out/obj -o scan_shift -j 4 \
   tests/scan_shift/scan_shift_tb.sv tests/models/sg13g2_slgcp_1.sv $out/cells.v \
   $out/modulation_engine.v "${sram_models[@]}" > $out/build.log 2>&1 \
   || { tail -40 $out/build.log; echo "SCAN FAIL verilator build"; exit 1; }

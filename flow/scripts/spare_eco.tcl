@@ -178,11 +178,130 @@ foreach endpoint [dict get $patch endpoints] {
   }
 }
 
-# Elements whose loads are all placed go first, from the endpoints back, each to the free spare of its
-# kind nearest its loads. Where a loop through a new register leaves none such, the element with the
-# most placed loads goes next, and an element with no placed load goes to its balance point.
+# anchors
+# Each new register and the gates of its own next-state cone go to the free spares nearest the
+# combinational cut points that only its cone reads, beside the stage that clamps, so that only
+# registered signals cross the die. A gate shared by several cones (the clear) goes beside the
+# database nets it reads, and the rest (the read terms) beside their loads, from the endpoints back.
+proc registered_net {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 1 }
+  return [[$driver getMaster] isSequential]
+}
+
+set gate_reads [dict create]
+set gate_outputs [dict create]
+foreach gate [dict get $patch gates] {
+  dict set gate_reads [dict get $gate id] [dict get $gate pins]
+  dict set gate_outputs [dict get $gate id] [dict get $gate output]
+}
+set cone_of [dict create]
+set cuts_of [dict create]
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  set queue [list [dict get $register pins D]]
+  set seen [dict create]
+  dict set cuts_of $name {}
+  while {[llength $queue]} {
+    set source [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $source gate]} {
+      set id [dict get $source gate]
+      if {[dict exists $seen $id]} continue
+      dict set seen $id 1
+      dict lappend cone_of $id $name
+      dict for {pin next} [dict get $gate_reads $id] { lappend queue $next }
+    } elseif {[dict exists $source net]} {
+      set net [net_named [dict get $source net]]
+      if {![registered_net $net]} { dict lappend cuts_of $name $net }
+    }
+  }
+}
+
+# a cut point read by one cone only anchors that cone
+set readers [dict create]
+dict for {name nets} $cuts_of {
+  foreach net [lsort -unique $nets] { dict lappend readers [$net getName] $name }
+}
+set anchor [dict create]
+dict for {name nets} $cuts_of {
+  set own {}
+  foreach net [lsort -unique $nets] {
+    if {[llength [dict get $readers [$net getName]]] == 1} { lappend own [centre [net_driver $net]] }
+  }
+  if {$own eq ""} { utl::error FLW 960 "new register $name reads no cut point of its own" }
+  dict set anchor $name [mean_place $own]
+  lassign [dict get $anchor $name] ax ay
+  puts $report [format "anchor %s at %.2f %.2f um from %d cut points" $name \
+    [ord::dbu_to_microns [expr {round($ax)}]] [ord::dbu_to_microns [expr {round($ay)}]] [llength $own]]
+}
+
+proc take_spare {id target} {
+  upvar free free kinds kinds placed placed
+  set kind [dict get $kinds $id]
+  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
+    utl::error FLW 974 "no free spare $kind for patch element $id"
+  }
+  lassign $target tx ty
+  set best ""
+  foreach inst [dict get $free $kind] {
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $tx, $y - $ty)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  dict set placed $id $best
+}
+
 set placed [dict create]
-set remaining $elements
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  take_spare $name [dict get $anchor $name]
+}
+foreach id $elements {
+  if {[dict exists $cone_of $id] && [llength [lsort -unique [dict get $cone_of $id]]] == 1} {
+    take_spare $id [dict get $anchor [lindex [dict get $cone_of $id] 0]]
+  }
+}
+
+# shared gates in order from their inputs
+set progress 1
+while {$progress} {
+  set progress 0
+  foreach id $elements {
+    if {[dict exists $placed $id] || ![dict exists $cone_of $id]} continue
+    set places {}
+    set ready 1
+    dict for {pin source} [dict get $gate_reads $id] {
+      if {[dict exists $source net]} {
+        set net [net_named [dict get $source net]]
+        set driver [net_driver $net]
+        if {$driver ne ""} { lappend places [centre $driver] }
+      } elseif {[dict exists $source gate]} {
+        if {[dict exists $placed [dict get $source gate]]} {
+          lappend places [centre [dict get $placed [dict get $source gate]]]
+        } else {
+          set ready 0
+        }
+      }
+    }
+    if {!$ready || $places eq ""} continue
+    take_spare $id [mean_place $places]
+    set progress 1
+  }
+}
+
+# The rest go from the endpoints back, each to the free spare of its kind nearest its loads. Where a
+# loop leaves none whose loads are all placed, the element with the most placed loads goes next, and
+# an element with no placed load goes to its balance point.
+set remaining {}
+foreach id $elements {
+  if {![dict exists $placed $id]} { lappend remaining $id }
+}
 while {[llength $remaining]} {
   set chosen ""
   set chosen_count -1
@@ -205,32 +324,53 @@ while {[llength $remaining]} {
     }
   }
   set remaining [lsearch -all -inline -not -exact $remaining $chosen]
-  set kind [dict get $kinds $chosen]
-  if {![dict exists $free $kind] || [llength [dict get $free $kind]] == 0} {
-    utl::error FLW 974 "no free spare $kind for patch element $chosen"
-  }
-  lassign $target tx ty
-  set best ""
-  foreach inst [dict get $free $kind] {
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - $tx, $y - $ty)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  take_spare $chosen $target
+}
+
+# clocks
+# A new register keeps the clock of its spare, which the tree already balances. Its tree must reach
+# the same clock port as the net that the patch names, through buffers and inverters alone, with the
+# same sense.
+proc clock_root {net} {
+  set inverted 0
+  set path {}
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inverted $path]
     }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return [list "" $inverted $path] }
+    set master [[$driver getMaster] getName]
+    lappend path $master
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      return [list "" $inverted $path]
+    }
+    if {$net eq "NULL"} { return [list "" $inverted $path] }
   }
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-  dict set placed $chosen $best
+}
+
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  set inst [dict get $placed $name]
+  set clock [[$inst findITerm CLK] getNet]
+  lassign [clock_root $clock] port inverted path
+  lassign [clock_root [net_named [dict get $register clock]]] wanted wanted_inverted wanted_path
+  if {$port eq "" || $port ne $wanted || $inverted != $wanted_inverted} {
+    utl::error FLW 961 "[$inst getName] for $name is clocked by [$clock getName] from '$port' through\
+      {$path}, but the patch names [dict get $register clock] from '$wanted' through {$wanted_path}"
+  }
+  puts $report "register $name on [$inst getName], clock net [$clock getName] from $port through\
+    [llength $path] buffers, as [dict get $register clock]"
 }
 
 # rewiring
-# The router needs the incremental state before any connection changes, so that it reroutes
-# exactly the nets that the edits touch.
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] route_layers.tcl]
-global_route -start_incremental
-
 set touched [dict create]
+set emptied [dict create]
 proc touch {net} {
   upvar touched touched
   if {$net ne "NULL"} { dict set touched [$net getName] $net }
@@ -244,8 +384,9 @@ proc release {inst} {
   }
 }
 
+# A spare tie net left with no load goes, and its tie is listed as used.
 proc attach {iterm net} {
-  upvar touched touched
+  upvar touched touched emptied emptied
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
@@ -257,6 +398,7 @@ proc attach {iterm net} {
         $tie setDoNotTouch 0
         $other disconnect
         $tie setDoNotTouch 1
+        dict set emptied [$tie getName] $tie
       }
       odb::dbNet_destroy $old
       dict unset touched $old_name
@@ -297,8 +439,6 @@ proc source_net {source} {
   utl::error FLW 975 "patch source $source is not supported"
 }
 
-# A database net already at the library's fanout limit passes the new load to another net of its
-# buffer tree, which carries the same signal, the one with room nearest the spare.
 proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 
 proc net_loads {net} {
@@ -309,14 +449,14 @@ proc net_loads {net} {
   return $count
 }
 
-proc roomy_net {net inst} {
-  if {[net_loads $net] < $::env(SPARE_MAX_FANOUT)} { return $net }
+# The nets of a buffer tree with room for another load, nearest first from a spare.
+proc tree_nets {net inst} {
   set root $net
   while {[set driver [net_driver $root]] ne "" && [is_buffer $driver]} {
     set root [[$driver findITerm A] getNet]
   }
   lassign [centre $inst] x y
-  set best ""
+  set found {}
   set stack [list $root]
   while {[llength $stack]} {
     set candidate [lindex $stack end]
@@ -324,11 +464,7 @@ proc roomy_net {net inst} {
     set driver [net_driver $candidate]
     if {[net_loads $candidate] < $::env(SPARE_MAX_FANOUT) && $driver ne ""} {
       lassign [centre $driver] dx dy
-      set distance [expr {hypot($dx - $x, $dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
+      lappend found [list [expr {hypot($dx - $x, $dy - $y)}] $candidate]
     }
     foreach iterm [$candidate getITerms] {
       if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
@@ -336,8 +472,22 @@ proc roomy_net {net inst} {
       }
     }
   }
-  if {$best eq ""} { utl::error FLW 980 "[$net getName] and its buffer tree have no room for another load" }
+  if {$found eq ""} { utl::error FLW 980 "[$net getName] and its buffer tree have no room for another load" }
+  return [lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }]
+}
+
+# A data net already at the library's fanout limit passes the new load to the net of its buffer tree
+# nearest the spare. Reset and scan enable come from the nearest net of their trees with room.
+proc roomy_net {net inst} {
+  if {[net_loads $net] < $::env(SPARE_MAX_FANOUT)} { return $net }
+  set best [lindex [tree_nets $net $inst] 0]
   utl::info FLW 981 "[$inst getName] takes [$best getName] in place of [$net getName], which is at the fanout limit"
+  return $best
+}
+
+proc tree_net {net inst} {
+  set best [lindex [tree_nets $net $inst] 0]
+  utl::info FLW 962 "[$inst getName] takes [$best getName] of the tree of [$net getName]"
   return $best
 }
 
@@ -347,17 +497,11 @@ dict for {id pins} $reads {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { utl::error FLW 976 "[$inst getName] has no pin $pin" }
     set net [source_net $source]
-    if {[dict exists $source net]} { set net [roomy_net $net $inst] }
+    if {[dict exists $source net]} {
+      set net [expr {$pin eq "RESET_B" ? [tree_net $net $inst] : [roomy_net $net $inst]}]
+    }
     attach $iterm $net
   }
-}
-
-# A new register keeps the clock of its spare, which the tree already balances, and it must sit on
-# the same clock as the patch asks for.
-foreach register [dict get $patch registers] {
-  set inst [dict get $placed [dict get $register name]]
-  set clock [[$inst findITerm CLK] getNet]
-  puts $report "register [dict get $register name] on [$inst getName], clock net [$clock getName]"
 }
 
 foreach endpoint [dict get $patch endpoints] {
@@ -366,58 +510,131 @@ foreach endpoint [dict get $patch endpoints] {
   attach $iterm [source_net [dict get $endpoint from]]
 }
 
-# spares used
-puts $report "element kind spare x_um y_um loads_um"
+# long nets
+# A patch net with loads far from its driver takes the free spare buffer nearest the midpoint between
+# the driver and those loads, which then drives them.
+set repeaters {}
 foreach id $elements {
-  set inst [dict get $placed $id]
-  lassign [centre $inst] x y
-  set far 0
   set net [dict get $outputs $id]
+  set driver [dict get $placed $id]
+  lassign [centre $driver] x y
+  set far {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {![$iterm isInputSignal]} continue
     lassign [centre [$iterm getInst]] lx ly
-    set far [expr {max($far, hypot($lx - $x, $ly - $y))}]
+    if {hypot($lx - $x, $ly - $y) > [ord::microns_to_dbu $::env(SPARE_REPEAT_UM)]} { lappend far $iterm }
   }
-  puts $report [format "%s %s %s %.2f %.2f %.1f" $id [dict get $kinds $id] [$inst getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {round($far)}]]]
+  if {$far eq ""} continue
+  lassign [mean_place [lmap iterm $far { centre [$iterm getInst] }]] fx fy
+  set buffer_id "${id}_repeater"
+  dict set kinds $buffer_id $::env(SPARE_REPEATER)
+  take_spare $buffer_id [list [expr {($x + $fx) / 2}] [expr {($y + $fy) / 2}]]
+  set buffer [dict get $placed $buffer_id]
+  release $buffer
+  set far_net [odb::dbNet_create $block "eco_${id}_far"]
+  [$buffer findITerm X] connect $far_net
+  touch $far_net
+  foreach iterm $far { attach $iterm $far_net }
+  attach [$buffer findITerm A] $net
+  lappend repeaters $buffer_id
+  puts $report "repeater [$buffer getName] drives [llength $far] loads of [$net getName]"
 }
 
-# endpoints of the changed logic, for timing
-set pins [open $::env(REPORTS_DIR)/6_spare_eco_pins.txt w]
+# scan
+# Each new register joins a chain of its own between two core flops, at the hop that keeps the hold
+# margin at every corner with its own clock arrival. A hop short of it goes through two spare inverters.
+source [file join [file dirname [info script]] eco_scan_choice.tcl]
+set hop_files [dict create {*}$::env(ECO_HOPS)]
+set chain_of [dict create]
+set pairs {}
+set scan_pins {}
+foreach register [dict get $patch registers] {
+  set name [dict get $register name]
+  set inst [dict get $placed $name]
+  set hop [choose_scan_hop $inst $hop_files $::env(SCAN_HOLD_MARGIN) [dict values $chain_of]]
+  set next [inst_named [dict get $hop to]]
+  set next_scan [$next findITerm SCD]
+  set chain_net [$next_scan getNet]
+  if {$chain_net eq "NULL"} { utl::error FLW 963 "[$next getName]/SCD is on no net" }
+  attach [$inst findITerm SCD] $chain_net
+  set q [dict get $outputs $name]
+  if {[dict get $hop pair]} {
+    lassign [centre $inst] nx ny
+    lassign [centre $next] bx by
+    set middle [list [expr {($nx + $bx) / 2}] [expr {($ny + $by) / 2}]]
+    set source $q
+    foreach stage {0 1} {
+      set pair_id "${name}_scan_$stage"
+      dict set kinds $pair_id $::env(SPARE_SCAN_INVERTER)
+      take_spare $pair_id $middle
+      set gate [dict get $placed $pair_id]
+      release $gate
+      set stage_net [odb::dbNet_create $block "eco_scan_${register_index}_$stage"]
+      [$gate findITerm Y] connect $stage_net
+      touch $stage_net
+      attach [$gate findITerm A] $source
+      set source $stage_net
+      lappend pairs $pair_id
+    }
+    attach $next_scan $source
+  } else {
+    attach $next_scan $q
+  }
+  set enable [[$next findITerm SCE] getNet]
+  attach [$inst findITerm SCE] [tree_net $enable $inst]
+  dict set chain_of $name [dict get $hop chain]
+  lappend scan_pins "[$inst getName]/SCD" "[$next getName]/SCD"
+  puts $report "scan $name on chain [dict get $hop chain] between [dict get $hop from] and [dict get $hop to],\
+    estimated hold in [dict get $hop slack_in] out [dict get $hop slack_out], pair [dict get $hop pair]"
+  incr register_index
+}
+
+# timing pins
+set handle [open $::env(REPORTS_DIR)/6_spare_eco_pins_func.txt w]
 foreach endpoint [dict get $patch endpoints] {
-  puts $pins "[[inst_named [dict get $endpoint instance]] getName]/[dict get $endpoint pin]"
+  puts $handle "to [[inst_named [dict get $endpoint instance]] getName]/[dict get $endpoint pin]"
 }
 foreach register [dict get $patch registers] {
   set inst [dict get $placed [dict get $register name]]
   dict for {pin source} [dict get $register pins] {
-    puts $pins "[$inst getName]/$pin"
+    puts $handle "to [$inst getName]/$pin"
   }
 }
-close $pins
+foreach id $elements {
+  if {[dict exists $cone_of $id] && [llength [lsort -unique [dict get $cone_of $id]]] > 1} {
+    set gate [dict get $placed $id]
+    puts $handle "through [$gate getName]/[dict get $gate_outputs $id]"
+  }
+}
+close $handle
+set handle [open $::env(REPORTS_DIR)/6_spare_eco_pins_shift.txt w]
+foreach pin $scan_pins { puts $handle "to $pin" }
+close $handle
 
 # routing
+# The changed nets are routed in a session of their own on Metal2 and Metal3, with every other net
+# held as it is, and their wires are then rebuilt here.
+source [file join [file dirname [info script]] eco_route.tcl]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 977 "[llength $elements] spares used, [dict size $touched] nets rewired"
-
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+utl::info FLW 977 "[expr {[llength $elements] + [llength $repeaters] + [llength $pairs]}] spares used,\
+  [dict size $touched] nets rewired"
+route_held_nets [dict values $touched] $::env(ECO_ROUTE_WORK)/round_0
 
 # antennas
 # No diode is placed here. A net that check_antennas flags takes the free spare diode nearest its
 # loads, whose gates the rule protects, and is routed again.
-set diodes [dict get $free [lindex [split $::env(SPARE_DIODE) :] 0]]
+set diode_master [lindex [split $::env(SPARE_DIODE) :] 0]
+set diodes [dict get $free $diode_master]
+set used_diodes {}
 for {set round 1} {$round <= 3} {incr round} {
   set flagged {}
   foreach net [dict values $touched] {
     if {[check_antennas -net [$net getName]]} { lappend flagged $net }
   }
   if {$flagged eq ""} break
-  global_route -start_incremental
   foreach net $flagged {
     set places {}
     foreach iterm [$net getITerms] {
@@ -439,15 +656,47 @@ for {set round 1} {$round <= 3} {incr round} {
     set diodes [lsearch -all -inline -not -exact $diodes $best]
     release $best
     [$best findITerm A] connect $net
+    lappend used_diodes $best
     puts $report "diode [$best getName] on [$net getName]"
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
-  detailed_route {*}$route_args
+  route_held_nets $flagged $::env(ECO_ROUTE_WORK)/round_$round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_spare_eco_antennas.log
 check_placement
+
+# spares used
+puts $report "element kind spare x_um y_um loads_um"
+foreach id [concat $elements $repeaters $pairs] {
+  set inst [dict get $placed $id]
+  lassign [centre $inst] x y
+  set far 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centre [$iterm getInst]] lx ly
+    set far [expr {max($far, hypot($lx - $x, $ly - $y))}]
+  }
+  puts $report [format "%s %s %s %.2f %.2f %.1f" $id [dict get $kinds $id] [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {round($far)}]]]
+}
+
+set handle [open $::env(REPORTS_DIR)/6_spare_eco_used.txt w]
+puts $handle "# spares used by the metal-only stage: instance, role and the chain of a register"
+foreach id [concat $elements $repeaters $pairs] {
+  set inst [dict get $placed $id]
+  if {[[$inst getMaster] isSequential]} {
+    puts $handle "[$inst getName] register chain=[dict get $chain_of $id]"
+  } else {
+    puts $handle "[$inst getName] logic"
+  }
+}
+foreach diode $used_diodes { puts $handle "[$diode getName] diode" }
+foreach tie [dict values $emptied] { puts $handle "[$tie getName] tie" }
+close $handle
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
