@@ -335,6 +335,8 @@ SPARE_PATTERN := $(shell sed -n 's/^export SPARE_PATTERN = //p' flow/config.mk)
 SPARE_DIODE := $(shell sed -n 's/^export SPARE_DIODE = //p' flow/config.mk)
 # the library's fanout limit, which a rewired net must keep
 SPARE_MAX_FANOUT = 8
+# a patch net's loads beyond this distance from its driver get a spare buffer
+SPARE_REPEAT_UM = 400
 # the flow's hold margin, which a new scan hop must keep at every corner
 SCAN_HOLD_MARGIN = 0.03
 SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
@@ -370,7 +372,8 @@ eco-stage:
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
 		ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.json SPARE_MAX_FANOUT=$(SPARE_MAX_FANOUT) \
 		ECO_HOPS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(CURDIR)/$(ECO_DIR)/hops_$(corner).txt)" \
-		SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN) ECO_ROUTE_WORK=$(CURDIR)/$(ECO_DIR)/route
+		SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN) ECO_ROUTE_WORK=$(CURDIR)/$(ECO_DIR)/route \
+		SPARE_REPEAT_UM=$(SPARE_REPEAT_UM) SPARE_REPEATER=sg13g2_buf_4 SPARE_SCAN_INVERTER=sg13g2_inv_1
 	$(ORFS_ECO) do-6_report do-gds
 	python3 scripts/compare_wiring.py --start $(BASE_RESULTS)/base_eco/6_final.def --eco $(ECO_RESULTS)/6_final.def \
 		--out $(ECO_DIR)/changed_nets.txt | tee $(ECO_DIR)/changed_nets.log

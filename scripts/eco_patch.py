@@ -1698,7 +1698,7 @@ class EcoRun:
 
     def net_costs(self):
         """Setup slack and distance to the nearest free spare of each old net, by netlist name."""
-        if not self.args.net_slack:
+        if not getattr(self.args, "net_slack", None):
             return {}
         nets = {}
         spares = []

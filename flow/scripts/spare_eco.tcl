@@ -551,7 +551,7 @@ set scan_pins {}
 foreach register [dict get $patch registers] {
   set name [dict get $register name]
   set inst [dict get $placed $name]
-  set hop [choose_scan_hop $inst $hop_files $::env(SCAN_HOLD_MARGIN) [dict values $chain_of]]
+  set hop [choose_scan_hop [$inst getName] $hop_files $::env(SCAN_HOLD_MARGIN) [dict values $chain_of]]
   set next [inst_named [dict get $hop to]]
   set next_scan [$next findITerm SCD]
   set chain_net [$next_scan getNet]
