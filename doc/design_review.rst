@@ -178,3 +178,28 @@ The first build with spares failed sign-off on one SRAM output's capacitance (ru
      - serious
      - Each used SRAM output's loads are held in the band in front of its pin through global placement, before the tree and legalization. The closing ECO reroutes only the nets it changed. Loads are judged on the sign-off extraction after the last route of those nets, at 90% of the macro's limit.
      - the electrical check of the release build and ``make sram-loads`` in its ``make signoff``, with the ten largest SRAM output loads before and after (runs/18-release-1.1.rst)
+   * - G1
+     - ``make signoff`` and ``make views`` failed on any metal-only database, since the scan trace and the spare check judged every spare as free.
+     - serious
+     - The stage writes the list of spares it used, and the spare check, the scan trace and the floorplan check's scan group read it.
+     - each check on a test copy of the 1.1 database with spares wired in, passing with the list and failing with one used spare left off; not yet run on a 1.2 database (runs/19-release-1.2-base-and-stage.rst)
+   * - G2
+     - A flag flop stitched into the nearest chain could land before chain 7's lockup latch and miss shift hold.
+     - serious
+     - New registers join a chain only between two core flops after the lockup latch, at a hop chosen by shift-mode hold at every corner with the spare's own clock arrival.
+     - the hop tables of the 1.1 base at three corners and the chooser's cases; per-endpoint shift timing after a stitch not yet run (runs/19-release-1.2-base-and-stage.rst)
+   * - G3
+     - The spare choice from the endpoints back put the flags by the read multiplexer, far from the clamps, and the equalizer's registers run on a gated clock.
+     - serious
+     - The flags are on the ungated clock in the RTL, set by clamp and advance. Each register and its own cone take the spares nearest the cut points that only its cone reads, and the stage stops on a clock other than the patch's.
+     - bench runs ``flags`` and ``flag_events``; the first stage run, which passed its clock check; the equalizer anchor is still pulled by the advance net, which stays open (runs/19-release-1.2-base-and-stage.rst)
+   * - G4
+     - The router moved neighbouring nets in every trial, and frozen layers were never tried.
+     - serious
+     - Changed nets are routed on Metal2 and Metal3 with every other net held as special wiring, and the release configuration keeps Metal4 and the layers above.
+     - open: the held routing stops with 5 to 6 nets stuck at existing pins on this design (runs/19-release-1.2-base-and-stage.rst)
+   * - G5
+     - A rebuilt base that differs from 1.1 would become the reference of the frozen check and of the layer comparison.
+     - serious
+     - ``make base`` builds 4300ff5 by its own flow and stops unless both databases and the GDS are those of the 1.1 record.
+     - the rebuild on a new machine with all three equal, and the check failing when the database before the closing ECO stands for the signed one; ``make base-check-bad`` not yet run (runs/19-release-1.2-base-and-stage.rst)

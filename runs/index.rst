@@ -276,6 +276,26 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,077
      - 66.1%
+   * - release 1.2 base: 4300ff5 rebuilt by make base on a new machine (runs/19-release-1.2-base-and-stage.rst)
+     - 4300ff5
+     - GDS after the closing ECO, both databases and the GDS equal to those of 1.1
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 42,077
+     - not read
+   * - release 1.2, first metal-only stage (runs/19-release-1.2-base-and-stage.rst)
+     - 957de6a
+     - stopped in held-net routing, 6 nets not routed on Metal2 and Metal3
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - 42,077 and 26 spares
+     - not read
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 

@@ -4,7 +4,7 @@
 
 ![Routed design at four taps after the ECO stage, from make picture on the release 1.1 build of runs/18-release-1.1.rst](runs/routed.png)
 
-The block is signed off and released as 1.1 at commit 4300ff5 (runs/18-release-1.1.rst). Release 1.1 is the engine of release 1.0 (a1f21b1, runs/15-release-signoff.rst) with 70 groups of spare cells for metal-only changes, on the same outline, pins, port order, grid and abstract, and a metal-only ECO stage that uses them. Its first build, 5d5d6dd, failed on one delay SRAM output's capacitance (runs/16-spare-signoff.rst). The release holds each SRAM output's read registers in front of its pins through placement and keeps the spare groups out of those rows, buffers the clock gate enables that the tree moves far from their drivers, and reroutes only changed nets in the closing ECO. Figures below are those of release 1.1, from runs/18-release-1.1.rst, unless another run is named.
+The block is signed off and released as 1.1 at commit 4300ff5 (runs/18-release-1.1.rst). Release 1.1 is the engine of release 1.0 (a1f21b1, runs/15-release-signoff.rst) with 70 groups of spare cells for metal-only changes, on the same outline, pins, port order, grid and abstract, and a metal-only ECO stage that uses them. Its first build, 5d5d6dd, failed on one delay SRAM output's capacitance (runs/16-spare-signoff.rst). The release holds each SRAM output's read registers in front of its pins through placement and keeps the spare groups out of those rows, buffers the clock gate enables that the tree moves far from their drivers, and reroutes only changed nets in the closing ECO. Figures below are those of release 1.1, from runs/18-release-1.1.rst, unless another run is named. Release 1.2, the saturation flags of STATUS as a metal-only change of 1.1, is in progress on main and not released: its RTL, model, bench and specification are done, `make base` rebuilds 1.1 exactly, and the metal-only stage stops in its held-net routing (runs/19-release-1.2-base-and-stage.rst).
 
 ## Releases
 
@@ -12,9 +12,10 @@ The block is signed off and released as 1.1 at commit 4300ff5 (runs/18-release-1
 |---|---|---|---|---|---|
 | 1.0 | a1f21b1 | the engine at four taps | SIGNOFF PASS, 135 minutes | SIGNOFF PASS | runs/15-release-signoff.rst |
 | 1.1, first build | 5d5d6dd | 1.0 and 70 spare groups (1,400 cells), same footprint and abstract | SIGNOFF FAIL, electrical (one SRAM output, 65.82 fF of 64); spare check failed | not run | runs/16-spare-signoff.rst |
-| 1.1 | 4300ff5 | 1.0 and 70 spare groups, SRAM read registers before their pins, the metal-only ECO stage | SIGNOFF PASS, 132 minutes, every own script passed | SIGNOFF PASS, record compared | runs/18-release-1.1.rst |
+| 1.1 | 4300ff5 | 1.0 and 70 spare groups, SRAM read registers before their pins, the metal-only ECO stage | SIGNOFF PASS, 132 minutes, every own script passed | SIGNOFF PASS, record compared | runs/18-release-1.1.rst
+| 1.2, in progress | not released | 1.1 and STATUS.DEVIATION_SATURATED, EQUALIZER_SATURATED and CONTROL.CLEAR_SATURATION from spares, metal and vias below Metal4 only | not run: the metal-only stage stops in held-net routing | not run | runs/19-release-1.2-base-and-stage.rst |
 
-Each release builds from its own commit: clone the repository, `git checkout 4300ff5` for 1.1 or `git checkout a1f21b1` for 1.0, then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and the README of its commit gives its figures. `runs/signoff.csv` holds the record of 1.1 and of its metal-only trial. Commit 4300ff5 still holds the record of 1.0, so its release run used `make signoff SIGNOFF_ARGS=--record`; the later commits change only documents, records and pictures, and their plain `make signoff` rebuilds 1.1 and compares the record of 1.1. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later build compares with the abstract it builds.
+Each release builds from its own commit: clone the repository, `git checkout 4300ff5` for 1.1 or `git checkout a1f21b1` for 1.0, then `make signoff`, `make views` and, for the kit's extra DRC deck, `make drc-extra`. Release 1.0 has no spare cells and no `views/` folder, and the README of its commit gives its figures. `runs/signoff.csv` holds the record of 1.1 and of its metal-only trial. Commit 4300ff5 still holds the record of 1.0, so its release run used `make signoff SIGNOFF_ARGS=--record`; commits up to 2ed6cde change only documents, records and pictures, and their plain `make signoff` rebuilds 1.1 and compares the record of 1.1. From 581fc07 on, main holds the RTL of 1.2, and `make signoff` builds 1.1 in `build/base` by the 1.1 commit's own flow before the metal-only change. The metal-only trial of 1.1 (`eco/error_flag`, STATUS.ERROR_SEEN) is retired on main, because its patches apply to the 1.1 RTL and its start database is the one that main now builds in `build/base`. It stays buildable from 4300ff5 or 2ed6cde with `make eco-trial` after `make signoff`. The abstract of 1.0 is kept as `views/1.0/modulation_engine.lef`, which the sign-off of every later build compares with the abstract it builds.
 
 ## Closed and open
 
@@ -28,7 +29,9 @@ Open:
 - Timing with the chip's metal fill, other chip strap patterns than the one assumed, and dynamic drop are not analysed.
 - The LEF's TopMetal1 obstruction covers the supply stripes; access to them from TopMetal2 was not checked at a chip.
 - The SRAM antenna diodes are legalized with the other cells, and in the densely filled band of the table SRAM `u_table0` two of them stand 133 um from their pin. That output carries 56.4 fF, 88% of its limit, the largest SRAM load of the release (runs/18-release-1.1.rst).
-- The metal-only stage's choice of cut points knows no timing. The first trial took a late net and missed setup, and the trial's RTL was written again to clear the flag from registered signals (runs/17-metal-eco-trial.rst).
+- Release 1.2 is not built. Its metal-only stage routes the changed nets on Metal2 and Metal3 with every other net held as special wiring, and on this design 5 to 6 nets then stay stuck at pins of existing cells that their old wires reached. The splice, the wiring and per-layer comparisons, the scan shift simulation and spare checks on a 1.2 database and its sign-off have not run (runs/19-release-1.2-base-and-stage.rst).
+- The equalizer flag's spares are anchored at the mean of its own cut points, which the advance net, 850 um from the output clamp, pulls away from the clamp. A hop short on its capture side would get its inverter pair on the wrong side of the new register.
+- The default mutant draw puts no mutant on the new flag lines. Seeded draws and hand-made mutants of those lines were all killed, outside the sign-off's own draw.
 
 ## RTL freeze
 
@@ -131,8 +134,7 @@ Checks skipped or left out, with the reason:
 | `tb/`, `tests/` | self-checking testbench, vector generator and vectors, latency testbench, bad inputs of the own checks |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, grid, scan, ECO and hook scripts |
 | `scripts/` | the project's own checks and view writers (floorplan and scan targets, latency, reset, scan shift, clock tree, broadcast fanout, current density, feed points, stage slack, views, LEF, clone listing, DRC markers, spare cells, pictures) and the metal-only ECO's patch program and wiring comparison |
-| `signoff/` | sign-off configurations of the release and of the ECO trial, their shared settings, locked limits, open items |
-| `eco/` | patches of a metal-only change, applied by make to a copy (the `error_flag` trial, not released) |
+| `signoff/` | sign-off configuration of the release (1.2 with its `[frozen]` table), its shared settings, locked limits, open items |
 | `views/` | the abstract of release 1.0, against which later builds are compared |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -149,16 +151,16 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make check-floorplan` | holds the placed design and settings to the floorplan and scan targets |
 | `make latency` | both latency bounds from a simulation that probes the registers |
 | `make cts`, `make route`, `make final` | the flow on to GDS |
-| `make eco` | the closing ECO on the final database against the sign-off extraction, in the variant `base_eco`: late port registers moved one buffer up the tree, the resizer's slew, capacitance and fanout repair, a buffer at each SRAM input over its slew, setup and hold repair, and a delay cell at each endpoint still under the hold margin on the extraction; only the nets whose cells changed are rerouted |
-| `make signoff` | rebuilds to GDS and through the ECO, writes the abstract that the sign-off compares with that of 1.0, runs `signoff` in full and the project's own scripts, the spare check and the SRAM load check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make base` | builds 4300ff5 (release 1.1) by its own flow in `build/base` and stops unless its databases and GDS are those of `flow/base_1.1.sha1` (`make base-check-bad` must fail on another base) |
+| `make eco` | the metal-only change of 1.2 on the signed 1.1 database: synthesis of the RTL in the variant `flags`, net slack and scan hop tables on the base's extraction, the patch program, the spare stage with its list of used spares, the flow's report and GDS, the wiring comparison and `make compare-layers` against the 1.1 GDS |
+| `make signoff` | builds the base and the metal-only change, writes the abstract that the sign-off compares with that of 1.0, runs `signoff` in full and the project's own scripts, the base check's and layer comparison's failing cases, the spare check, scan shift simulation and floorplan check with the list of used spares and their failing cases, and the SRAM load check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views from the ECO database, then the view check, clone listing, LEF check, stage-slack table and spare listing |
 | `make drc-extra` | the kit's extra DRC deck on the signed GDS, in `build/drc-extra`, with its markers counted |
 | `make feed-points` | the `[power]` feed points of the sign-off configuration at the assumed chip strap crossings |
 | `make picture`, `make picture-units` | `runs/routed.png` from the ECO database; `runs/units.png`, cells coloured by unit with the spare groups in black, from the database before the ECO |
 | `make clock-report-routed`, `make broadcast-fanout`, `make current-density`, `make stage-slack`, `make clone-listing`, `make lef-check` | the own checks, one at a time |
 | `make check-spares`, `make spare-listing` | the spare check on the signed database (in `make signoff`; `SPARE_DB=` names another), and the spare listing of the views |
-| `make eco-trial` | the metal-only ECO trial on the signed database: the `eco/error_flag` patches applied to a copy in `build/eco/error_flag`, its synthesis in the variant `base_error_flag`, the patch program, the spare rewiring stage, the flow's final report and GDS, the wiring comparison, the scan shift simulation of the trial's database and the trial's sign-off (`signoff/modulation_engine-error_flag.toml`) |
-| `make eco-trial-layout`, `make eco-trial-timing` | the stricter antenna deck and the kit's extra DRC deck on the trial's GDS; setup and hold at the trial's changed endpoints, one corner a session |
+| `make eco-timing`, `make compare-layers`, `make compare-layers-bad` | setup and hold at the changed endpoints and new scan data pins in both modes, one corner a session; the per-layer GDS comparison and its failing case |
 | `make sram-loads`, `make sram-loads-bad` | every used SRAM output's load and read-path slack on the sign-off data, each within 90% of its limit, and the same with the extraction tripled, which must fail (both in `make signoff`) |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the signed GDS (`ANTENNA_GDS=` names another), with its markers counted |
 | `make eco-patch-cases` | the patch program's small cases (in `make ci`) |
