@@ -19,7 +19,7 @@ CLOCKED = $(RESULTS)/4_1_cts.odb
 FINAL = $(RESULTS)/6_final.odb
 
 .PHONY: synth floorplan place cts route final outline ci-flow check-floorplan check-floorplan-bad clean-flow
-.PHONY: clock-report clock-report-bad clock-report-routed clock-report-routed-bad signoff views eco
+.PHONY: clock-report clock-report-bad clock-report-routed clock-report-routed-bad clock-report-sram-bad signoff views eco
 
 synth:
 	$(ORFS) synth
@@ -127,6 +127,26 @@ scan-shift-used-bad:
 		> $(WORK_HOME)/scan_shift_used_bad.log 2>&1; test $$? -eq 1
 	grep "Error: .* of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_used_bad.log
 
+# SRAM inputs
+# Every flop in the fan-in of an SRAM input pin must have its asynchronous clear and set tied off.
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_INPUT_ARGS = --liberty $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(SRAM_MACROS),--liberty $(SRAM_LIB)/$(sram)_typ_1p20V_25C.lib --macro $(sram))
+
+.PHONY: sram-inputs sram-inputs-bad
+
+sram-inputs:
+	python3 scripts/check_sram_inputs.py --netlist $(RESULTS)/1_2_yosys.v $(SRAM_INPUT_ARGS)
+
+# The bad netlist has a flop with its reset on the port in front of an SRAM enable, and a flop with its
+# reset tied off in front of an address bit.
+sram-inputs-bad:
+	mkdir -p $(WORK_HOME)
+	python3 scripts/check_sram_inputs.py --netlist tests/cases/sram_inputs_bad/sram_inputs_bad.v $(SRAM_INPUT_ARGS) \
+		> $(WORK_HOME)/sram_inputs_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL: u_table/strobe.* reaches u_table/u_macro A_MEN$$" $(WORK_HOME)/sram_inputs_bad.log
+	! grep "address_q" $(WORK_HOME)/sram_inputs_bad.log
+
 # Load and read-path setup slack of every used SRAM output at the slow corner, on the sign-off's
 # database and extraction. Each load must stay within 90% of the macro's limit.
 SRAM_LOAD_SHARE = 0.9
@@ -149,9 +169,7 @@ sram-loads-bad:
 	grep "FAIL: .* SRAM outputs carry more than 90% of their limit" $(WORK_HOME)/sram_loads_bad.log
 
 spare-listing:
-	mkdir -p $(VIEWS)
-	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --used $(SPARE_USED_LIST) \
-		--listing $(VIEWS)/spare_listing.txt
+	$(OPENROAD_PYTHON) scripts/check_spares.py --odb $(SIGNED) --config flow/config.mk --listing $(VIEWS)/spare_listing.txt
 
 clock-report:
 	python3 scripts/clock_report.py --odb $(CLOCKED)
@@ -171,6 +189,16 @@ clock-report-routed-bad:
 	python3 scripts/clock_report.py --odb $(SIGNED) --spef $(WORK_HOME)/clock_routed_bad.spef \
 		> $(WORK_HOME)/clock_report_routed_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: insertion delay" $(WORK_HOME)/clock_report_routed_bad.log
+
+# With the wire into each SRAM clock pin given 100 kohm, the SRAMs alone arrive late, and the skew of
+# the domain must break its limit.
+clock-report-sram-bad:
+	mkdir -p $(WORK_HOME)
+	python3 tests/cases/clock_routed_bad/slow_pin.py --spef $(SIGNOFF_OUT)/$(SLOW_SPEF) --pin ':A_CLK$$' --ohms 100000 \
+		--out $(WORK_HOME)/clock_sram_bad.spef
+	python3 scripts/clock_report.py --odb $(SIGNED) --spef $(WORK_HOME)/clock_sram_bad.spef \
+		> $(WORK_HOME)/clock_report_sram_bad.log 2>&1; test $$? -eq 1
+	grep "FAIL: skew .* of registers and SRAMs exceeds" $(WORK_HOME)/clock_report_sram_bad.log
 
 # The placed database has no tree yet, so every limit of the report must fail on it.
 clock-report-bad:
@@ -210,9 +238,9 @@ feed-points:
 	$(OPENROAD_PYTHON) scripts/feed_points.py --odb $(FINAL) --pitch 300 --width 20 --offset 75 225
 
 stage-slack:
-	python3 scripts/stage_slack.py --logs $(BASE_WORK)/logs/ihp-sg13g2/$(DESIGN)/base \
-		--reports $(BASE_WORK)/reports/ihp-sg13g2/$(DESIGN)/base --signoff $(SIGNOFF_OUT) --out $(VIEWS)/stage_slack.txt \
-		--eco-logs $(ECO_LOGS) --eco-reports $(ECO_REPORTS)
+	python3 scripts/stage_slack.py --logs $(LOGS) --reports $(REPORTS) --signoff $(SIGNOFF_OUT) --out $(VIEWS)/stage_slack.txt \
+		$(if $(wildcard $(ECO_RESULTS)/6_final.odb),--eco-logs $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT) \
+		--eco-reports $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT))
 
 stage-slack-bad:
 	mkdir -p $(WORK_HOME)
@@ -264,181 +292,51 @@ drc-extra-bad:
 	python3 scripts/count_markers.py tests/cases/drc_bad/markers.lyrdb > $(WORK_HOME)/drc_extra_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: 1 markers of rule M1.b" $(WORK_HOME)/drc_extra_bad.log
 
-# base
-# Release 1.2 is a metal-only change of release 1.1. The base is built by the 1.1 commit's own flow in a
-# copy of that commit with its own build folder, and nothing goes on unless its databases and GDS are
-# those that the 1.1 record gives.
-BASE_COMMIT = 4300ff58078a8ca6610b8eec5e3b62ec5b90a4f9
-BASE_DIR = $(CURDIR)/build/base
-BASE_WORK = $(BASE_DIR)/build/flow
-BASE_RESULTS = $(BASE_WORK)/results/ihp-sg13g2/$(DESIGN)
-BASE_PLACED = $(BASE_RESULTS)/base/3_3_place_gp.odb
-BASE_CLOCKED = $(BASE_RESULTS)/base/4_1_cts.odb
-BASE_SIGNED = $(BASE_RESULTS)/base_eco/6_final.odb
-BASE_GDS = $(BASE_RESULTS)/base_eco/6_final.gds
-BASE_SIGNOFF = $(BASE_DIR)/build/signoff/signed
-BASE_LIST = flow/base_1.1.sha1
-
-.PHONY: base base-build base-check base-check-bad base-extract
-
-base:
-	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) > /dev/null 2>&1 \
-		|| $(MAKE) --no-print-directory base-build
-	$(MAKE) --no-print-directory base-check
-
-# The copy's make runs apart from this one, so that none of this Makefile's settings reach it.
-base-build:
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/src $(BASE_DIR)/build
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	ln -s ../build $(BASE_DIR)/src/build
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_DIR)/src eco > $(BASE_DIR)/eco.log 2>&1 \
-		|| { tail -20 $(BASE_DIR)/eco.log; exit 1; }
-
-base-check:
-	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) | tee $(BASE_DIR)/base_check.txt
-
-# A base whose signed database is another build's, and whose GDS has one cell shape moved, must fail.
-base-check-bad:
-	mkdir -p $(WORK_HOME)
-	$(PYTHON_EXE) tests/cases/gds_layers_bad/move_shape.py --gds $(BASE_GDS) --out $(WORK_HOME)/base_bad.gds \
-		--top $(DESIGN) --layer 1/0 --cell sg13g2_a21o_1
-	python3 scripts/check_base.py --list $(BASE_LIST) --root $(BASE_RESULTS) \
-		--file base_eco/6_final.odb=$(BASE_RESULTS)/base/6_final.odb --file base_eco/6_final.gds=$(WORK_HOME)/base_bad.gds \
-		> $(WORK_HOME)/base_check_bad.log 2>&1; test $$? -eq 1
-	grep "FAIL: base_eco/6_final.odb 2786bd3f" $(WORK_HOME)/base_check_bad.log
-	grep "FAIL: base_eco/6_final.gds" $(WORK_HOME)/base_check_bad.log
-
-# The sign-off extraction of the signed base, by the 1.1 configuration in the copy.
-base-extract: base
-	cd $(BASE_DIR)/src && signoff run signoff/modulation_engine.toml -D variant=base_eco --only parasitics \
-		--out $(BASE_SIGNOFF) > $(BASE_DIR)/extract.log 2>&1 || { tail -20 $(BASE_DIR)/extract.log; exit 1; }
-
-# metal-only change
-# The RTL of 1.2 is synthesized in a variant of its own, and the patch program finds its cut points in
-# the signed base. The stage then builds the patch from free spares, stitches the new registers into
-# the scan chains and routes the changed nets on Metal2 and Metal3 with every other net held. The
-# flow's own final steps report the result and write its GDS.
-ECO_VARIANT = flags
-ECO_DIR = build/eco/$(ECO_VARIANT)
+# closure on the routed database
+# The ECO stage repairs slew, capacitance, setup and hold against extracted parasitics on a copy of the
+# final database in a variant of its own, and the flow's own final steps then report it and write GDS.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
-ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
-ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 SIGNED = $(ECO_RESULTS)/6_final.odb
-SPARE_USED_LIST = $(ECO_REPORTS)/6_spare_eco_used.txt
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT)
-STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SPARE_GATES := $(shell sed -n 's/^export SPARE_GATES = //p' flow/config.mk)
-SPARE_FLOP := $(shell sed -n 's/^export SPARE_FLOP = //p' flow/config.mk)
-SPARE_PATTERN := $(shell sed -n 's/^export SPARE_PATTERN = //p' flow/config.mk)
-SPARE_DIODE := $(shell sed -n 's/^export SPARE_DIODE = //p' flow/config.mk)
-# the library's fanout limit, which a rewired net must keep
-SPARE_MAX_FANOUT = 8
-# a patch net's loads beyond this distance from its driver get a spare buffer
-SPARE_REPEAT_UM = 400
-# the flow's hold margin, which a new scan hop must keep at every corner
-SCAN_HOLD_MARGIN = 0.03
-SPARE_KINDS = $(subst $(space),$(comma),$(foreach entry,$(SPARE_GATES),$(firstword $(subst :, ,$(entry)))))
-SPARE_FLOP_CELL = $(firstword $(subst :, ,$(SPARE_FLOP)))
-SLOW = slow_1p08V_125C
 
-.PHONY: eco eco-synth eco-tables eco-patch eco-stage eco-timing compare-layers compare-layers-bad
+eco: final
+	$(MAKE) --no-print-directory $(SIGNED)
 
-eco-synth:
-	$(ORFS_ECO) synth
-
-# Setup slack of every net at slow in functional mode, and shift-mode hold of every scan hop at each
-# corner, on the signed base and its extraction. Each corner is timed in a session of its own.
-eco-tables: base-extract
-	mkdir -p $(ECO_DIR)
-	ECO_ODB=$(BASE_SIGNED) ECO_SDC=flow/constraints/func.sdc ECO_MODE=func ECO_SPEF=$(BASE_SIGNOFF)/parasitics/$(SLOW).spef \
-		ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(SLOW)))" ECO_OUT=$(ECO_DIR)/net_slack.txt \
-		ECO_PATTERN='$(SPARE_PATTERN)' ECO_DIODE=$(SPARE_DIODE) openroad -no_splash -exit scripts/eco_net_slack.tcl
-	$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(BASE_SIGNED) ECO_SDC=flow/constraints/shift.sdc \
-		ECO_SPEF=$(BASE_SIGNOFF)/parasitics/$(corner).spef ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" \
-		ECO_CORNER=$(corner) ECO_OUT=$(ECO_DIR)/hops_$(corner).txt openroad -no_splash -exit scripts/eco_scan_hops.tcl &&) true
-
-eco-patch: eco-synth eco-tables
-	python3 scripts/eco_patch.py --old $(BASE_RESULTS)/base_eco/6_final.v --new $(ECO_RESULTS)/1_2_yosys.v --top $(DESIGN) \
-		--liberty $(STDCELL_TYP) --kinds $(SPARE_KINDS) --flop $(SPARE_FLOP_CELL) --hold scan_enable=0 --hold test_mode=0 \
-		--net-slack $(ECO_DIR)/net_slack.txt --work $(ECO_DIR)/patch --out $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
-
-# The stage starts from the signed base and writes the flow's 6_1_fill files.
-eco-stage:
+$(SIGNED): $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_SIGNED) $(ECO_RESULTS)/6_eco_input.odb
-	for name in 6_eco_input 6_1_fill 6_final; do cp $(BASE_RESULTS)/base_eco/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco \
-		ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.json SPARE_MAX_FANOUT=$(SPARE_MAX_FANOUT) \
-		ECO_HOPS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(CURDIR)/$(ECO_DIR)/hops_$(corner).txt)" \
-		SCAN_HOLD_MARGIN=$(SCAN_HOLD_MARGIN) ECO_ROUTE_WORK=$(CURDIR)/$(ECO_DIR)/route \
-		SPARE_REPEAT_UM=$(SPARE_REPEAT_UM) SPARE_REPEATER=sg13g2_buf_4 SPARE_SCAN_INVERTER=sg13g2_inv_1
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	signoff run signoff/modulation_engine.toml -D variant=$(FLOW_VARIANT) --only parasitics --out build/signoff/eco-input
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_PARASITICS=$(CURDIR)/build/signoff/eco-input/parasitics
 	$(ORFS_ECO) do-6_report do-gds
-	python3 scripts/compare_wiring.py --start $(BASE_RESULTS)/base_eco/6_final.def --eco $(ECO_RESULTS)/6_final.def \
-		--out $(ECO_DIR)/changed_nets.txt | tee $(ECO_DIR)/changed_nets.log
-
-eco: eco-patch
-	$(MAKE) --no-print-directory eco-stage
-	$(MAKE) --no-print-directory compare-layers
-
-# Masks of every layer below Metal1, the cells' own shapes on the metal and via layers, and the layers
-# from Via3 upward must stay those of 1.1.
-GDS_BEFORE = $(BASE_GDS)
-GDS_AFTER = $(ECO_RESULTS)/6_final.gds
-KEEP = base,Metal4,Via3,Via4,Metal5,TopVia1,TopMetal1
-LAYERS_TIMEOUT = 1200
-
-compare-layers:
-	mkdir -p $(ECO_DIR)
-	timeout $(LAYERS_TIMEOUT) $(PYTHON_EXE) scripts/compare_layers.py --before $(GDS_BEFORE) --after $(GDS_AFTER) \
-		--top $(DESIGN) --keep $(KEEP) --threads 4 --out $(ECO_DIR)/layers.txt
-
-# The bad copy of GDS_BEFORE has one Activ shape of one placed sg13g2_a21o_1 moved by 0.5 um.
-compare-layers-bad:
-	mkdir -p $(WORK_HOME)
-	$(PYTHON_EXE) tests/cases/gds_layers_bad/move_shape.py --gds $(GDS_BEFORE) --out $(WORK_HOME)/gds_layers_bad.gds \
-		--top $(DESIGN) --layer 1/0 --cell sg13g2_a21o_1
-	timeout $(LAYERS_TIMEOUT) $(PYTHON_EXE) scripts/compare_layers.py --before $(GDS_BEFORE) \
-		--after $(WORK_HOME)/gds_layers_bad.gds --top $(DESIGN) --keep $(KEEP) --threads 4 \
-		> $(WORK_HOME)/gds_layers_bad.log 2>&1; test $$? -eq 1
-	grep "^FAIL: kept layers changed: Activ.drawing 1/0$$" $(WORK_HOME)/gds_layers_bad.log
-
-# Setup and hold at each changed endpoint, the new scan data pins and the scan data pins after them,
-# in both modes at every corner, one corner a session, with the sign-off extraction.
-eco-timing:
-	rm -f $(ECO_DIR)/timing.txt
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ECO_ODB=$(SIGNED) ECO_SDC=flow/constraints/$(mode).sdc \
-		ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef \
-		ECO_PINS=$(ECO_REPORTS)/6_spare_eco_pins_$(mode).txt ECO_LIBERTY="$(subst $(comma), ,$(VIEW_LIBERTY_$(corner)))" \
-		openroad -no_splash -exit scripts/eco_timing.tcl | grep "^$(corner) " | sed "s/^/$(mode) /" >> $(ECO_DIR)/timing.txt &&)) true
-	cat $(ECO_DIR)/timing.txt
 
 # Every part runs however an earlier one ended, and the target fails if any of them did. The sign-off
-# judges the database after the metal-only stage. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# judges the database after the ECO stage. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory view-lef || status=1; \
 	signoff run signoff/modulation_engine.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory base-check-bad || status=1; \
-	$(MAKE) --no-print-directory compare-layers-bad || status=1; \
-	$(MAKE) --no-print-directory eco-timing || status=1; \
 	scripts/run_latency.sh || status=1; \
 	scripts/run_reset_x.sh || status=1; \
-	scripts/run_scan_shift.sh --used $(SPARE_USED_LIST) $(SIGNED) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCKED=$(BASE_CLOCKED) || status=1; \
+	$(MAKE) --no-print-directory sram-inputs || status=1; \
+	scripts/run_scan_shift.sh $(SIGNED) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-routed || status=1; \
 	$(MAKE) --no-print-directory clock-report-routed-bad || status=1; \
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(SIGNED) SPARE_USED=$(SPARE_USED_LIST) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
+	$(MAKE) --no-print-directory clock-report-sram-bad || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory broadcast-fanout FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory current-density FINAL=$(SIGNED) || status=1; \
 	$(MAKE) --no-print-directory stage-slack || status=1; \
-	$(MAKE) --no-print-directory check-spares SPARE_USED=$(SPARE_USED_LIST) || status=1; \
-	$(MAKE) --no-print-directory check-spares-used-bad SPARE_USED=$(SPARE_USED_LIST) || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory sram-loads || status=1; \
 	$(MAKE) --no-print-directory sram-loads-bad || status=1; \
 	exit $$status
@@ -533,22 +431,23 @@ scan-shift:
 picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(SIGNED) IMAGE=runs/routed.png openroad -no_splash -exit flow/scripts/layout_image.tcl
 
-# runs/units.png is written by this target from the base's database before its closing ECO, which
-# still has the synthesis hierarchy. klayout, which draws it, is in the Python named by PYTHON_EXE.
+# runs/units.png is written by this target from the database before the ECO stage, which still has the
+# synthesis hierarchy. klayout, which draws it, is in the Python named by PYTHON_EXE.
 .PHONY: picture-units
 picture-units:
 	mkdir -p $(WORK_HOME)
-	$(OPENROAD_PYTHON) scripts/unit_image.py --odb $(BASE_RESULTS)/base/6_final.odb --json $(WORK_HOME)/units.json
+	$(OPENROAD_PYTHON) scripts/unit_image.py --odb $(FINAL) --json $(WORK_HOME)/units.json
 	$(PYTHON_EXE) scripts/unit_image.py --json $(WORK_HOME)/units.json --image runs/units.png
 
 ci: model-test bench-signoff latency reset-x
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory sram-inputs
+	$(MAKE) --no-print-directory sram-inputs-bad
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-spares-bad
 	$(MAKE) --no-print-directory check-spares SPARE_DB=$(PLACED)
 	$(MAKE) --no-print-directory check-spares-bad
 	$(MAKE) --no-print-directory scan-shift-spares-bad
-	$(MAKE) --no-print-directory eco-patch-cases
 	$(MAKE) --no-print-directory clock-report-bad
 	$(MAKE) --no-print-directory broadcast-fanout-bad
 	$(MAKE) --no-print-directory stage-slack-bad

@@ -45,8 +45,8 @@ The architecture plan was reviewed against the statement of work before design w
    * - R7
      - A 3-cycle core reset during a table-swap write: the core left reset, still saw the request high and swapped again after the master's retry.
      - serious
-     - The core-reset flag is set asynchronously, and after its reset the core side accepts a request only once it has seen it low.
-     - bench ``resets`` (core resets of 1, 3 and 10 cycles at each handshake phase, access in the first cycle after)
+     - The core-reset flag is set asynchronously. After its reset the core side accepts a request only once its own synchronized copy of the flag has cleared and it has since seen the request low.
+     - bench ``resets`` (core resets of 1, 3 and 10 cycles at each handshake phase, access in the first cycle after, and the single and double pulse trials of D1)
    * - R8
      - A fabric reset cleared the address and write data while the core sampled them, so zero was written to offset 0. A core reset cleared the read data while the fabric returned it with OKAY.
      - serious
@@ -203,3 +203,35 @@ The first build with spares failed sign-off on one SRAM output's capacitance (ru
      - serious
      - ``make base`` builds 4300ff5 by its own flow and stops unless both databases and the GDS are those of the 1.1 record.
      - the rebuild on a new machine with all three equal, and the check failing when the database before the closing ECO stands for the signed one; ``make base-check-bad`` not yet run (runs/19-release-1.2-base-and-stage.rst)
+
+After release 1.1, timed simulation of the RTL with short reset pulses near a transfer, and a reading of the clock report, found the four faults below. Release 1.2 carries the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A core reset pulse ending a few nanoseconds before a write's address phase: the fabric side raised the request on its synchronized flag, which still read 0, and answered ERROR a cycle later, while the core, out of reset and having seen the request low, performed the write. FREQUENCY then held the written value after the reset, and a CONTROL write with RUN set started the engine.
+     - serious
+     - The core side reads the flag through its own synchronizer, accepts nothing while that copy is set and needs the request seen low after it clears. The flag is not cleared twice within two fabric cycles, so a second pulse right after a clear is not cleared on the stale copy of the first.
+     - bench ``resets``: 864 trials of one pulse of 0.1 to 13.9 ns from 40 ns before to 15 ns after the address phase (FREQUENCY, CONTROL.RUN and a table window word), and 720 FREQUENCY trials of a second pulse of 0.1 to 2.9 ns just after the first one's flag clears
+   * - D2
+     - A core reset asserted within about 1 ns of a ``core_clk`` edge cleared the registers in front of the SRAM enables, addresses and data inside the macros' setup and hold window, so a table word could be written at a partly cleared address.
+     - serious
+     - Every register in the fan-in of an SRAM input pin changes only at a ``core_clk`` edge: addresses and data have no reset, and enables, strobes, the table select and the phase take the core reset synchronously.
+     - ``make sram-inputs`` on the synthesized netlist, and ``make sram-inputs-bad`` on a small netlist with an asynchronously cleared flop in front of an SRAM enable
+   * - D3
+     - A fabric reset during the wait states of write A, with write B's address phase presented at the first edge in reset: the bridge, in reset, loaded B's address into the hold registers while the core copied them for A, so A's data went to B's register.
+     - serious
+     - The address phase is taken into capture registers, and the hold registers that the core copies load only at the edge where the request rises, which never occurs in reset.
+     - bench ``resets``: 140 trials, the reset falling 0.2 to 4.2 ns before the edge, at 28 core clock phases
+   * - D4
+     - The clock report judged insertion delay and skew on the registers alone, and left out the six SRAM clock pins, which are sinks of the core domain.
+     - moderate
+     - Both figures count the SRAM clock pins, and the report stops unless it finds six.
+     - ``make clock-report`` and ``make clock-report-routed`` in ``make signoff``

@@ -163,7 +163,7 @@ A transfer gets an ERROR response (the two-cycle AHB-Lite response) and has no e
 - The write goes to PHASE or DELAY while CONTROL.RUN is 1.
 - The write goes to DELAY with a value outside 8 to 512, or to OUTPUT_SHIFT with a value above 14. Both ranges apply to the whole 32-bit word written.
 - The write goes to a TAPk register while CONTROL.CAL_ENABLE is 1 or STATUS.UPDATE_PENDING is 1.
-- The core-reset flag is set, or a core reset meets the transfer before its acknowledge has been seen. A write to an SRAM window that the core performed just before such a reset keeps its effect, although the response is ERROR, because the reset does not clear the SRAMs.
+- The core-reset flag is set, or a core reset meets the transfer before its acknowledge has been seen. Such a transfer is never performed after the reset. A write to an SRAM window that the core performed just before the reset keeps its effect, although the response is ERROR, because the reset does not clear the SRAMs.
 
 A read of CAPTURE_CONTROL returns 0, and a write with both START and ABORT set aborts. CONTROL.CLEAR_SATURATION reads as 0. Other registers keep only the bits of their fields from a write.
 
@@ -210,7 +210,7 @@ Only one AHB transfer is in flight at a time, so two register accesses never ove
    * - CONTROL.CAL_ENABLE cleared with errors in flight
      - Every error accepted before the write completes its update. Errors arriving after the write are ignored.
    * - CONTROL.RUN cleared with errors in flight
-     - Every error accepted before the write completes its update. An error accepted within L + 12 cycles before the stop is applied against the samples held at the stop (specification, section Tap update). Errors arriving after the write are ignored, and which beat's error is the last one taken is free.
+     - Every error accepted before the write completes its update. Errors taken after the next start use the samples that the specification's section Tap update gives. Errors arriving after the write are ignored, and which beat's error is the last one taken is free.
    * - Access to a capture SRAM while capturing
      - ERROR, no effect, until the capture run ends.
    * - Access to a capture SRAM after the run ends
@@ -218,9 +218,11 @@ Only one AHB transfer is in flight at a time, so two register accesses never ove
    * - Read of CAPTURE_COUNT while capturing
      - Returns the count in the core cycle of the access, so the order against accepted errors is free. The count never decreases within a run.
    * - CAPTURE_CONTROL.START while capturing
-     - The run restarts at word 0 with CAPTURE_COUNT = 0.
+     - The run restarts at word 0 with CAPTURE_COUNT = 0. The error accepted in the cycle in which the restart takes effect is written to neither run.
    * - CAPTURE_CONTROL.START while no errors are accepted
      - The run opens with CAPTURE_COUNT = 0 and stays open, with the capture SRAMs refused, until it has taken 256 errors or is aborted.
+   * - CAPTURE_CONTROL.ABORT while capturing
+     - The run ends, and CAPTURE_COUNT keeps the number of entries written.
    * - CAPTURE_CONTROL.ABORT with no run open
      - No effect. CAPTURE_COUNT and both capture SRAMs keep their contents.
 
@@ -232,7 +234,9 @@ Only one AHB transfer is in flight at a time, so two register accesses never ove
    * - Core reset during a transfer
      - ERROR, as the transfer rules above give. A write to an SRAM window that the core performed before the reset keeps its effect. Register writes are cleared with the rest of the core.
    * - Fabric reset during a transfer
-     - A transfer cut short by the reset gets no response, never ERROR. Its write is either performed whole or not at all, depending on whether the core had taken it, and which of the two is free. The engine runs on.
+     - A transfer cut short by the reset gets no response, never ERROR. Its write is either performed whole or not at all, depending on whether the core had taken it, and which of the two is free. An address phase that the bus presents while the bridge is in reset is not taken and has no effect. The engine runs on.
+   * - Core reset during a capture run
+     - The run ends and CAPTURE_COUNT is 0. Whether the entries of the errors accepted in the last 3 core cycles before the reset are written is free.
 
 Resets and the first access after them
 --------------------------------------

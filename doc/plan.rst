@@ -131,7 +131,7 @@ The accepted error e of beat m carries dl index i = m - 11. With step s = CAL_ST
 
    acc_k = sat(acc_k - u_k, 20)       if e < 0
 
-Tap k thus uses the very sample that passed through it into beat m, whatever L is. Accepted errors are applied one at a time in the order in which they arrive, one per cycle at most. This correspondence holds in a continuous run. The stimulus line stands still while the engine is stopped, so an error accepted within L + 12 cycles before a stop is applied against the samples held at the stop.
+Tap k thus uses the very sample that passed through it into beat m, whatever L is. Accepted errors are applied one at a time in the order in which they arrive, one per cycle at most. This holds in a continuous run. In general, an error that the error input register takes after A back-end advances since the core reset, an advance at the same edge included, uses i = A - L - 12, with L as it stood at the last of those advances, because the stimulus line moves only with the back end.
 
 The update takes three cycles from the error input register: the error-sign broadcast registers beside the taps (cycle 1), the saturating add (cycle 2) and the rounded coefficient register at the multiplier (cycle 3). In a continuous run, the coefficients updated by the error of beat m first multiply dl[m + L - 3], and every later sample.
 
@@ -264,7 +264,7 @@ Clocks, resets and modes
 
 The two clocks are never timed against each other in functional mode, and every crossing goes through the AHB bridge. The sigma-delta port stays on ``core_clk``, and ``sdm_valid`` marks the cycle that carries a new sample, so the block has no divided clock.
 
-Each domain has its own reset input, asserted asynchronously and released through a two-stage reset synchronizer in its own domain. In test mode the synchronizers are bypassed so that the reset ports control the flops directly.
+Each domain has its own reset input, asserted asynchronously and released through a two-stage reset synchronizer in its own domain. In test mode the synchronizers are bypassed so that the reset ports control the flops directly. Every register that drives an SRAM input, directly or through logic, either has no reset or takes the core reset at a ``core_clk`` edge, so that a reset can neither change an SRAM input between clock edges nor raise an SRAM enable.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -274,7 +274,7 @@ Each domain has its own reset input, asserted asynchronously and released throug
      - Fabric domain and AHB port
    * - ``core_rst_n``
      - Every register returns to its reset value, the data path and the tap accumulators are cleared, a capture run ends, the calibration port ignores its input and both output ports show zero with valid low. SRAM contents are kept.
-     - The bridge's core-reset flag is set. A transfer pending when the flag is seen ends with an ERROR response, and every transfer gets ERROR while the flag is set. The flag clears once the core is out of reset and the core side has seen the request low.
+     - The bridge's core-reset flag is set, and transfers end with ERROR until it clears, as the section AHB bridge handshake gives. The flag clears once the core is out of reset and the fabric side has seen it.
    * - ``fabric_rst_n``
      - Nothing changes. The engine keeps running. A transfer that the core side has already started completes inside the core.
      - The bridge's fabric side is cleared, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``fabric_rst_out_n`` follows the synchronized fabric reset, and the AHB master must be held in reset by it, so no transfer is offered before the bridge can record it.
@@ -282,14 +282,16 @@ Each domain has its own reset input, asserted asynchronously and released throug
 AHB bridge handshake
 ~~~~~~~~~~~~~~~~~~~~
 
-A transfer is carried across by a four-phase handshake. The fabric side registers the address phase, holds ``ahb_hreadyout`` low in the data phase, loads the address, direction and write data into hold registers and raises the request. The core side synchronizes the request, performs the access in one core cycle, loads the read data into its hold register and raises the acknowledge. The fabric side synchronizes the acknowledge, completes the data phase with OKAY or a two-cycle ERROR response, and drops the request. The core side drops the acknowledge when it sees the request low.
+A transfer is carried across by a four-phase handshake. The fabric side takes the address phase into capture registers and holds ``ahb_hreadyout`` low in the data phase. At the edge at which it raises the request, it loads the captured address, direction and format and the write data into hold registers. The core side synchronizes the request, copies the hold registers, performs the access in one core cycle, loads the read data into its hold register and raises the acknowledge. The fabric side synchronizes the acknowledge, completes the data phase with OKAY or a two-cycle ERROR response, and drops the request. The core side drops the acknowledge when it sees the request low. The capture registers add no wait state, and the next address phase can be taken in the cycle that completes a transfer.
 
-The hold registers for the address, direction, write data, read data and response have no reset, so that a reset of one side never changes what the other side is sampling. The request and acknowledge pass through two-stage synchronizers. These rules keep the handshake safe across resets:
+The hold registers for the address, direction, write data, read data and response have no reset, so that a reset of one side never changes what the other side is sampling. The fabric side loads its hold registers only at the edge that raises the request, which never comes while that side is in reset. Because the reset state drives ``ahb_hreadyout`` high, the address phase decode stays live in reset, where it loads only the capture registers. The request, the acknowledge and the core-reset flag pass through two-stage synchronizers. These rules keep the handshake safe across resets:
 
-- The core-reset flag is set asynchronously by ``core_rst_n``, so a pulse of one core cycle is caught, and then passes through a two-stage fabric synchronizer before any bridge logic uses it. It is held until that synchronized copy has been seen and the core is out of reset.
-- After its own reset the core side accepts a request only once it has seen the request low, so a request raised before the reset is never performed after it.
+- The core-reset flag is set asynchronously by the core reset, so that even a short pulse is caught. The fabric side and the core side each read it through their own synchronizer. It clears at a fabric edge at which the core is out of reset and the fabric copy is set, but never within two fabric cycles of the previous clear, so that a second reset just after a clear is not cleared on the stale copy of the first.
+- While its copy of the flag is set, the fabric side raises no request and ends a transfer whose acknowledge it has not seen with an ERROR response.
+- After a core reset the core side accepts a request only once its copy of the flag has cleared and it has since seen the request low. A request that the fabric side ends with ERROR for that reset is dropped no later than the flag clears, so the core never performs it after the reset.
+- A transfer that the core performed before the reset still ends with ERROR if the fabric copy of the flag arrives before the acknowledge. The reset clears a register write, but an SRAM write keeps its effect.
 - After a fabric reset the fabric side raises a new request only when the synchronized acknowledge is low.
-- A transfer pending at a fabric reset may or may not be performed, since its master is in reset too.
+- A transfer pending at a fabric reset gets no response. It is performed whole or not at all, depending on whether the core side had caught the request, and an address phase presented during the reset is not taken.
 
 Modes
 ~~~~~
@@ -366,7 +368,7 @@ The AHB-Lite port has a 13-bit byte address. The lower 4 KB holds four 1 KB wind
      - STATUS
      - RO
      - 0
-     - [0] SOURCE_BUSY (samples in the front end), [1] DELAY_FILLED, [2] CAPTURE_BUSY, [3] UPDATE_PENDING, [4] DEVIATION_SATURATED, [5] EQUALIZER_SATURATED
+     - [0] SOURCE_BUSY (samples in the front end), [1] DELAY_FILLED (from the back-end advance that loads dl[n0 + D], the first delay line output not forced to zero), [2] CAPTURE_BUSY, [3] UPDATE_PENDING (an accepted error is in cycles 0 to 2 of its update), [4] DEVIATION_SATURATED, [5] EQUALIZER_SATURATED
    * - 0x100C
      - FREQUENCY
      - RW

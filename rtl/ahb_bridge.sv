@@ -35,12 +35,19 @@ module ahb_bridge (
     ERROR_SECOND = 3'b110
   } state_t;
 
-  state_t state;
-  logic   request;
-  logic   acknowledge;
-  logic   acknowledge_sync;
-  logic   flag_sync;
-  logic   core_reset_flag;
+  state_t     state;
+  logic       request;
+  logic       acknowledge;
+  logic       acknowledge_sync;
+  logic       flag_sync;
+  logic       flag_clear;
+  logic [1:0] recent_clear;
+  logic       core_reset_flag;
+
+  // address phase, fabric side only
+  logic [12:0] capture_address;
+  logic        capture_write;
+  logic        capture_format;
 
   // hold registers, no reset
   logic [12:0] hold_address;
@@ -55,14 +62,24 @@ module ahb_bridge (
   assign ahb_hresp = state[2];
 
   // core-reset flag
-  // set asynchronously by the core reset so that even a short pulse is caught, and used only
-  // through its synchronized copy because its release is asynchronous to the fabric clock
-  // once it clears, the request stays low for at least three more fabric cycles, which is
-  // ample for the core side to see it low after its own reset
+  // set asynchronously so that even a short pulse is caught, and read only through synchronizers
+  // a clear is not repeated within two cycles of the last one, because a second pulse just after
+  // a clear would otherwise be cleared on the stale synchronized copy of the first, and the fabric
+  // side could raise a request in the one cycle its copy shows low and then answer it with ERROR
+  assign flag_clear = flag_sync && (recent_clear == 2'b00);
+
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      recent_clear <= '0;
+    end else begin
+      recent_clear <= {recent_clear[0], flag_clear};
+    end
+  end
+
   always_ff @(posedge fabric_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_reset_flag <= 1'b1;
-    end else if (flag_sync) begin
+    end else if (flag_clear) begin
       core_reset_flag <= 1'b0;
     end
   end
@@ -87,8 +104,10 @@ module ahb_bridge (
 
   // fabric side
   logic address_phase;
+  logic raise_request;
 
   assign address_phase = ahb_hreadyout && ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign raise_request = (state == ISSUE) && !flag_sync && !acknowledge_sync;
 
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
@@ -131,22 +150,42 @@ module ahb_bridge (
 
   always_ff @(posedge fabric_clk) begin
     if (address_phase) begin
-      hold_address <= ahb_haddr;
-      hold_write <= ahb_hwrite;
-      hold_format <= (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
+      capture_address <= ahb_haddr;
+      capture_write <= ahb_hwrite;
+      capture_format <= (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
     end
-    if ((state == ISSUE) && !flag_sync && !acknowledge_sync && hold_write) begin
-      hold_write_data <= ahb_hwdata;
+  end
+
+  // the hold registers load only as the request rises, because the address phase decode stays
+  // live in reset while the core side may still be copying them for a request caught before it
+  always_ff @(posedge fabric_clk) begin
+    if (raise_request) begin
+      hold_address <= capture_address;
+      hold_write <= capture_write;
+      hold_format <= capture_format;
+      if (capture_write) begin
+        hold_write_data <= ahb_hwdata;
+      end
     end
   end
 
   // core side
+  logic core_flag_sync;
   logic request_sync;
   logic request_seen_low;
   logic busy;
   logic accept;
   logic local_error;
   logic complete;
+
+  synchronizer #(
+    .RESET_VALUE (1'b1)
+  ) u_core_flag_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (core_reset_flag),
+    .sync_out (core_flag_sync)
+  );
 
   synchronizer #(
     .RESET_VALUE (1'b1)
@@ -157,8 +196,10 @@ module ahb_bridge (
     .sync_out (request_sync)
   );
 
-  // a request already high at the core reset is never performed after it
-  assign accept = request_sync && request_seen_low && !busy && !acknowledge;
+  // after a core reset nothing is accepted until the flag has cleared and the request has since
+  // been seen low, because a request that the fabric side answers with ERROR for that reset has
+  // dropped by then
+  assign accept = request_sync && request_seen_low && !core_flag_sync && !busy && !acknowledge;
   assign complete = core_done || local_error;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -168,11 +209,10 @@ module ahb_bridge (
       acknowledge <= 1'b0;
       core_request <= 1'b0;
       local_error <= 1'b0;
-      core_address <= '0;
-      core_write <= 1'b0;
-      core_write_data <= '0;
     end else begin
-      if (!request_sync) begin
+      if (core_flag_sync) begin
+        request_seen_low <= 1'b0;
+      end else if (!request_sync) begin
         request_seen_low <= 1'b1;
       end
 
@@ -181,9 +221,6 @@ module ahb_bridge (
 
       if (accept) begin
         busy <= 1'b1;
-        core_address <= hold_address;
-        core_write <= hold_write;
-        core_write_data <= hold_write_data;
       end else if (complete) begin
         busy <= 1'b0;
       end
@@ -195,6 +232,15 @@ module ahb_bridge (
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // access registers, no reset, since they reach the SRAM pins through the register file
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      core_address <= hold_address;
+      core_write <= hold_write;
+      core_write_data <= hold_write_data;
     end
   end
 

@@ -54,19 +54,15 @@ module capture (
     .gated_clk   (channel_clk)
   );
 
-  always_ff @(posedge channel_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_address <= '0;
-      error_sample <= '0;
-      stimulus_sample <= '0;
-    end else begin
-      write_address <= count[7:0];
-      error_sample <= capture_error;
-      stimulus_sample <= capture_stimulus;
-    end
+  // The channel registers reach the SRAM address and data only in the cycle after a take has
+  // loaded them and have no reset. The write strobe takes the reset at a clock edge.
+  always_ff @(posedge channel_clk) begin
+    write_address <= count[7:0];
+    error_sample <= capture_error;
+    stimulus_sample <= capture_stimulus;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
     end else begin

@@ -59,12 +59,13 @@ module delay_line (
   // parity of D + 1, so that the read register holds each pair for exactly the two advances at
   // which the output register takes its halves. The first pair read after a restart is 2 - ceil(D/2).
   assign first_read_pointer = 8'd2 - 8'(delay[9:1] + 9'(delay[0]));
-  assign pair_enable = advance & phase_q;
+  assign pair_enable = (advance & phase_q) | !rst_n;
   assign output_enable = advance | restart;
   assign take_sample = fill_remaining_q <= 10'd1;
 
-  // restart arrives only while the back end is stopped
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Restart arrives only while the back end is stopped. These registers and the pair registers
+  // drive the SRAM inputs and take the reset at a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= 1'b0;
       access_write_q <= 1'b1;
@@ -119,7 +120,7 @@ module delay_line (
     end
   end
 
-  always_ff @(posedge pair_clk or negedge rst_n) begin
+  always_ff @(posedge pair_clk) begin
     if (!rst_n) begin
       pair_complement_q <= '0;
       pair_am_q <= '0;

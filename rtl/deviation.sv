@@ -82,10 +82,7 @@ module deviation (
     if (!rst_n) begin
       offset <= '0;
       am_scale <= '0;
-      advance <= 1'b0;
     end else begin
-      advance <= valid_7;
-
       if (offset_rounded > 20'sd131071) begin
         offset <= 18'h1FFFF;
       end else if (offset_rounded < -20'sd131072) begin
@@ -101,6 +98,15 @@ module deviation (
       end else begin
         am_scale <= am_rounded[15:0];
       end
+    end
+  end
+
+  // advance enables the delay SRAMs, so it takes the reset at a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= valid_7;
     end
   end
 

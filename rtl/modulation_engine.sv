@@ -40,7 +40,10 @@ module modulation_engine #(
   assign scan_out = '0;
 
   // resets
+  // the registers in front of the SRAM inputs take the core reset synchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic core_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic fabric_reset_n;
 
   reset_synchronizer u_core_reset_sync (

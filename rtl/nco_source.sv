@@ -21,7 +21,8 @@ module nco_source (
 );
 
   // phase register (cycle 0)
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The top byte addresses the active table and takes the reset at a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (phase_write) begin

@@ -146,8 +146,6 @@ module register_file #(
     if (!rst_n) begin
       register_done <= 1'b0;
       core_error <= 1'b0;
-      table_access <= 1'b0;
-      capture_access <= 1'b0;
       phase_write <= 1'b0;
       delay_restart <= 1'b0;
       capture_start <= 1'b0;
@@ -156,13 +154,23 @@ module register_file #(
     end else begin
       register_done <= core_request && (register_space || request_error);
       core_error <= core_request && request_error;
-      table_access <= core_request && !register_space && !window[1] && !request_error;
-      capture_access <= core_request && !register_space && window[1] && !request_error;
       phase_write <= register_write && (word == WORD_PHASE);
       delay_restart <= register_write && (word == WORD_DELAY);
       capture_start <= register_write && (word == WORD_CAPTURE_CONTROL) && core_write_data[0];
       capture_abort <= register_write && (word == WORD_CAPTURE_CONTROL) && core_write_data[1];
       tap_write <= register_write && tap_hit;
+    end
+  end
+
+  // The memory strobes drive SRAM enables. The core reset clears them at a clock edge, because
+  // between edges it would meet the macro's setup and hold window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_access <= 1'b0;
+      capture_access <= 1'b0;
+    end else begin
+      table_access <= core_request && !register_space && !window[1] && !request_error;
+      capture_access <= core_request && !register_space && window[1] && !request_error;
     end
   end
 
@@ -204,16 +212,18 @@ module register_file #(
   end
 
   // control
+  // RUN and TABLE_SELECT decode into the table enables and addresses. CONTROL therefore takes its
+  // reset at a clock edge, and its clock gate opens during reset.
   logic control_clk;
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (register_write && (word == WORD_CONTROL)),
+    .enable      ((register_write && (word == WORD_CONTROL)) || !rst_n),
     .test_enable (scan_enable),
     .gated_clk   (control_clk)
   );
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       run <= 1'b0;
       pm_mode <= 1'b0;

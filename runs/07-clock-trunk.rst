@@ -5,7 +5,7 @@ Planned clock trunk against the stock tree
 
 Only 668 sinks hang on ``core_clk`` itself: 631 registers, 31 clock gates and the 6 SRAMs. About 3,500 registers sit behind the gates, and a gate with its tree adds about 1.0 to 1.26 ns behind 1,000 registers and 0.5 ns behind a few. The three variants differed in where the gates were fed.
 
-All figures are at the slow corner on the placed database of commit ecb3bd4 with placement parasitics, measured by ``scripts/clock_report.py`` (which counts the SRAMs among the sinks). Nothing was routed.
+All figures are at the slow corner on the placed database of commit ecb3bd4 with placement parasitics, measured by ``scripts/clock_report.py``. Its insertion delay and skew are those of the registers, and the SRAM clock pins' arrivals were printed beside them but not counted. Nothing was routed.
 
 .. list-table::
    :header-rows: 1

@@ -159,7 +159,8 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of the corner, for a routed database "
                         "(without it, wires are estimated from placement)")
     parser.add_argument("--insertion", type=float, default=2.7, help="largest insertion delay in ns")
-    parser.add_argument("--skew", type=float, default=0.6, help="largest spread of register arrivals in ns")
+    parser.add_argument("--skew", type=float, default=0.6, help="largest spread of register and SRAM arrivals in ns")
+    parser.add_argument("--srams", type=int, default=6, help="number of SRAM clock pins on core_clk")
     parser.add_argument("--port-window", type=float, default=0.15,
                         help="largest distance of a port register from the mean arrival in ns")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -169,24 +170,36 @@ def main():
             raise SystemExit(f"{path} does not exist")
 
     registers, macros, ports = parse(measure(args))
+    if len(macros) != args.srams:
+        raise SystemExit(f"{len(macros)} SRAM clock pins were measured, {args.srams} expected")
 
     # Each sink's arrival is taken midway between its early and late latency, as for the port budgets.
+    # The SRAM clock pins are sinks of the domain like the registers, so both figures count them.
     middle = {name: (early + late) / 2 for name, (early, late) in registers.items()}
     mean = statistics.fmean(middle.values())
-    insertion = max(late for _, late in registers.values())
-    skew = max(middle.values()) - min(middle.values())
+    sinks = dict(middle)
+    sinks.update({name: (early + late) / 2 for name, (early, late) in macros.items()})
+    latest = {name: late for name, (_, late) in registers.items()}
+    latest.update({name: late for name, (_, late) in macros.items()})
+    insertion_sink = max(latest, key=latest.get)
+    insertion = latest[insertion_sink]
+    earliest_sink = min(sinks, key=sinks.get)
+    last_sink = max(sinks, key=sinks.get)
+    skew = sinks[last_sink] - sinks[earliest_sink]
+    register_skew = max(middle.values()) - min(middle.values())
 
     failures = []
     source = "extracted parasitics" if args.spef else "placement estimates"
     print(f"core_clk at the {args.corner} corner, {source}: {len(registers)} registers, {len(macros)} SRAMs")
-    print(f"{'figure':<34}{'value ns':>10}{'limit ns':>10}")
-    print(f"{'insertion delay (latest)':<34}{insertion:>10.3f}{args.insertion:>10.3f}")
-    print(f"{'skew of registers':<34}{skew:>10.3f}{args.skew:>10.3f}")
+    print(f"{'figure':<34}{'value ns':>10}{'limit ns':>10}  sink")
+    print(f"{'insertion delay (latest)':<34}{insertion:>10.3f}{args.insertion:>10.3f}  {insertion_sink}")
+    print(f"{'skew of registers and SRAMs':<34}{skew:>10.3f}{args.skew:>10.3f}  {earliest_sink} to {last_sink}")
+    print(f"{'skew of registers alone':<34}{register_skew:>10.3f}{'':>10}")
     print(f"{'mean register arrival':<34}{mean:>10.3f}{'':>10}")
     if insertion > args.insertion:
-        failures.append(f"insertion delay {insertion:.3f} ns exceeds {args.insertion} ns")
+        failures.append(f"insertion delay {insertion:.3f} ns exceeds {args.insertion} ns at {insertion_sink}")
     if skew > args.skew:
-        failures.append(f"register skew {skew:.3f} ns exceeds {args.skew} ns")
+        failures.append(f"skew {skew:.3f} ns of registers and SRAMs exceeds {args.skew} ns")
 
     print()
     print(f"{'port group':<12}{'registers':>10}{'earliest':>10}{'latest':>10}{'worst off':>10}")

@@ -1,24 +1,15 @@
 include = ["signoff/modulation_engine.limits.toml", "signoff/modulation_engine.setup.toml"]
 design = "design.json"
 
-# Release 1.2: the saturation flags built from spares of the signed database of release 1.1, in the
-# metal and via layers below Metal4 (make eco).
 [vars]
-variant = "flags"
+variant = "base"
 stage = "6_final"
 views = "base"
-start = "build/base/build/flow/results/ihp-sg13g2/modulation_engine/base_eco/6_final.odb"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/modulation_engine/$variant/$stage.gds"
-
-[frozen]
-start = "$start"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal4", "Via3", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "a metal-only change of 1.1: its cells, fill included, stay where 1.1 has them, and the masks of the grid and of the upper signal layers stay those of 1.1"
 
 # footprint
 # Later releases keep the pins, size and obstructions of release 1.0, whose abstract is committed.

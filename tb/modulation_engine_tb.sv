@@ -97,9 +97,18 @@ module modulation_engine_tb;
   logic core_rst_n = 1'b1;
   logic fabric_rst_n = 1'b1;
 
+  // a stretched low phase moves the core clock against the fabric clock
+  real core_stretch = 0.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+      if (!core_clk && core_stretch > 0.0) begin
+        #(core_stretch);
+        core_stretch = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -120,6 +129,9 @@ module modulation_engine_tb;
   logic [2:0] master_burst = 3'b000;
   logic [31:0] master_wdata = '0;
 
+  // set while the master's outputs lag its reset past the next fabric edge
+  bit master_reset_late = 1'b0;
+
   logic ahb_hsel;
   logic [12:0] ahb_haddr;
   logic [1:0] ahb_htrans;
@@ -134,9 +146,9 @@ module modulation_engine_tb;
   logic ahb_hresp;
   logic fabric_rst_out_n;
 
-  assign ahb_hsel = fabric_rst_out_n & master_select;
+  assign ahb_hsel = (fabric_rst_out_n | master_reset_late) & master_select;
   assign ahb_haddr = master_address;
-  assign ahb_htrans = fabric_rst_out_n ? master_trans : IDLE;
+  assign ahb_htrans = (fabric_rst_out_n | master_reset_late) ? master_trans : IDLE;
   assign ahb_hwrite = master_write;
   assign ahb_hsize = master_size;
   assign ahb_hburst = master_burst;
@@ -1401,6 +1413,297 @@ module modulation_engine_tb;
     $display("resets: %0d fabric resets in mid-traffic, %0d beats of continuous output matched", number, dds_compared);
   endtask
 
+  // resets next to a transfer
+  localparam real GOLDEN = 0.6180339887;
+
+  realtime last_valid = 0.0;
+
+  always @(posedge core_clk)
+    if (dds_valid)
+      last_valid = $realtime;
+
+  // stretches one low phase of the core clock so that a rising edge falls phase ns after target
+  task automatic align_core(input realtime target, input real phase);
+    realtime rising;
+    real shift;
+    @(posedge core_clk);
+    rising = $realtime;
+    shift = target + phase - rising;
+    shift -= core_period * $floor(shift / core_period);
+    core_stretch = shift;
+  endtask
+
+  function automatic string lead_text(input real offset);
+    return $sformatf("%0.1f ns %s", offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after");
+  endfunction
+
+  int reset_trials [0:2] = '{0, 0, 0};
+  int error_trials [0:2] = '{0, 0, 0};
+  int wrong_trials [0:2] = '{0, 0, 0};
+  string first_wrong [0:2] = '{"", "", ""};
+
+  task automatic core_reset_trial(input int kind, input real offset, input real width, input int number,
+                                  input real first_offset = 0.0, input real first_width = 0.0);
+    logic [12:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime address_edge;
+    realtime release_time;
+    real phase;
+    int word;
+    int attempts;
+    int response;
+    string target;
+    string where;
+    string wrong;
+
+    phase = core_period * (real'(number) * GOLDEN - $floor(real'(number) * GOLDEN));
+    word = number % 256;
+    case (kind)
+      0: begin
+        address = FREQUENCY;
+        value = 32'h0100_0000;
+        target = "FREQUENCY";
+      end
+      1: begin
+        address = CONTROL;
+        value = RUN;
+        target = "CONTROL";
+      end
+      default: begin
+        address = TABLE1 + 13'(4 * word);
+        value = pattern(number, 5);
+        target = $sformatf("TABLE1 word %0d", word);
+      end
+    endcase
+    where = $sformatf("trial %0d, %s write of %08h, core reset of %0.1f ns falling %s its address phase", number,
+                      target, value, width, lead_text(offset));
+    if (first_width > 0.0)
+      where = $sformatf("%s, after one of %0.1f ns falling %s", where, first_width, lead_text(first_offset));
+    where = $sformatf("%s, core edge %0.2f ns after that phase", where, phase);
+
+    @(posedge fabric_clk);
+    address_edge = $realtime + (first_width > 0.0 ? 8.0 : 4.0) * FABRIC_PERIOD;
+    align_core(address_edge, phase);
+    queue_clear();
+    queue_transfer(1'b1, address, value);
+    release_time = 0.0;
+    fork
+      begin
+        #(address_edge - 15.0 - $realtime);
+        ahb_run();
+      end
+      begin
+        if (first_width > 0.0) begin
+          #(address_edge + first_offset - $realtime);
+          core_rst_n = 1'b0;
+          #(first_width);
+          core_rst_n = 1'b1;
+        end
+        #(address_edge + offset - $realtime);
+        core_rst_n = 1'b0;
+        #(width);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    if (address_time < address_edge - 0.01 || address_time > address_edge + 0.01)
+      fail($sformatf("%s: address phase taken at %0.3f ns, planned for %0.3f ns", where, address_time,
+                     address_edge));
+    response = result_response[0];
+    wait_flag_clear(attempts);
+    ahb_read(address, data);
+
+    wrong = "";
+    if (response == ABORTED)
+      wrong = "no response";
+    else if (response == OKAY && offset >= 0.0)
+      wrong = "OKAY although the core reset met the transfer";
+    else if (kind == 0 && data !== (response == OKAY ? value : 32'h0))
+      wrong = $sformatf("%s, yet FREQUENCY reads %08h", response_text(response), data);
+    else if (kind == 1 && response == ERROR && (data !== 32'h0 || last_valid > release_time))
+      wrong = $sformatf("ERROR, yet CONTROL reads %08h%s", data,
+                        last_valid > release_time ? " and dds_valid rose after the reset" : "");
+    else if (kind == 1 && response == OKAY && data !== value)
+      wrong = $sformatf("OKAY, yet CONTROL reads %08h", data);
+    else if (kind == 2 && response == OKAY && data !== value)
+      wrong = $sformatf("OKAY, yet the word reads %08h", data);
+    // The core cannot take a request within one core cycle of its address phase, and the TABLE1 resets
+    // fall before then, so an ERROR write was never performed ahead of the reset and must leave the word alone.
+    else if (kind == 2 && response == ERROR && data !== shadow[word])
+      wrong = $sformatf("ERROR, yet the word reads %08h, was %08h", data, shadow[word]);
+
+    reset_trials[kind]++;
+    if (response == ERROR)
+      error_trials[kind]++;
+    if (wrong != "") begin
+      wrong_trials[kind]++;
+      if (first_wrong[kind] == "")
+        first_wrong[kind] = $sformatf("%s: %s", where, wrong);
+    end
+
+    // back to the reset state for the next trial
+    if (kind == 0 && data !== 32'h0)
+      ahb_write(FREQUENCY, 32'h0, " (FREQUENCY cleared after a trial)");
+    if (kind == 1 && (data !== 32'h0 || last_valid > release_time)) begin
+      core_reset();
+      wait_flag_clear(attempts);
+    end
+    if (kind == 2)
+      shadow[word] = data;
+  endtask
+
+  // the bridge trials start from a stopped engine with zero outputs and no port checks
+  task automatic quiet_engine();
+    int errors;
+    checker_armed = 1'b0;
+    require_continuous = 1'b0;
+    cal_noise = 1'b0;
+    core_reset(4);
+    wait_flag_clear(errors);
+  endtask
+
+  task automatic test_core_reset_write();
+    real widths [0:2][0:7] = '{'{0.1, 2.1, 4.1, 6.1, 7.9, 9.9, 11.9, 13.9},
+                               '{0.1, 1.3, 2.9, 4.9, 0.0, 0.0, 0.0, 0.0},
+                               '{0.1, 4.1, 9.9, 13.9, 0.0, 0.0, 0.0, 0.0}};
+    int width_count [0:2] = '{8, 4, 4};
+    int offset_count [0:2] = '{56, 56, 48};
+    string names [0:2] = '{"FREQUENCY", "CONTROL.RUN", "TABLE1"};
+    int number;
+    fill_shadow();
+    number = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int width = 0; width < width_count[kind]; width++)
+        for (int offset = 0; offset < offset_count[kind]; offset++) begin
+          core_reset_trial(kind, -40.1 + real'(offset), widths[kind][width], number);
+          number++;
+        end
+    for (int kind = 0; kind < 3; kind++)
+      $display("core_reset_write: %s writes, %0d trials, %0d answered ERROR, %0d wrong", names[kind],
+               reset_trials[kind], error_trials[kind], wrong_trials[kind]);
+    for (int kind = 0; kind < 3; kind++)
+      if (wrong_trials[kind] > 0)
+        $display("core_reset_write: first wrong %s", first_wrong[kind]);
+    for (int kind = 0; kind < 3; kind++)
+      if (wrong_trials[kind] > 0) begin
+        fail($sformatf("%0d of %0d FREQUENCY, %0d of %0d CONTROL.RUN and %0d of %0d TABLE1 writes went wrong, first %s",
+                       wrong_trials[0], reset_trials[0], wrong_trials[1], reset_trials[1], wrong_trials[2],
+                       reset_trials[2], first_wrong[kind]));
+        break;
+      end
+  endtask
+
+  // A second short pulse that falls just after the fabric edge following the flag's clear meets a stale
+  // synchronized copy of the first pulse. The first pulse falls in the cycle three edges ahead of that clear,
+  // and the address phase is placed one to four edges after it.
+  task automatic test_core_reset_double();
+    real first_leads [0:3] = '{59.9, 50.1, 45.1, 41.1};
+    real first_widths [0:2] = '{0.1, 7.1, 14.3};
+    real second_widths [0:2] = '{0.1, 1.3, 2.9};
+    real clear_edge;
+    real gap;
+    int number;
+    reset_trials[0] = 0;
+    error_trials[0] = 0;
+    wrong_trials[0] = 0;
+    first_wrong[0] = "";
+    number = 0;
+    for (int edges = 1; edges <= 4; edges++)
+      for (int width = 0; width < 3; width++)
+        for (int step = 0; step < 60; step++) begin
+          clear_edge = -FABRIC_PERIOD * real'(edges);
+          gap = 15.1 + 0.5 * real'(step);
+          core_reset_trial(0, clear_edge + gap, second_widths[width], number, clear_edge - first_leads[number % 4],
+                           first_widths[number % 3]);
+          number++;
+        end
+    $display("core_reset_double: %0d FREQUENCY writes, %0d answered ERROR, %0d wrong", reset_trials[0],
+             error_trials[0], wrong_trials[0]);
+    if (wrong_trials[0] > 0)
+      fail($sformatf("%0d of %0d FREQUENCY writes met by two core resets went wrong, first %s", wrong_trials[0],
+                     reset_trials[0], first_wrong[0]));
+  endtask
+
+  int pipeline_trials = 0;
+  int pipeline_written = 0;
+  int pipeline_wrong = 0;
+  string pipeline_first = "";
+
+  // The FREQUENCY write waits while the master holds the DEVIATION write's address phase on the bus. The
+  // master's outputs reach IDLE only after the first fabric edge of its reset, so the bridge meets them there.
+  task automatic pipeline_trial(input real lead, input real phase, input int number);
+    logic [31:0] frequency;
+    logic [31:0] deviation;
+    realtime first_edge;
+    realtime third_edge;
+    string where;
+    where = $sformatf("trial %0d, fabric reset falling %0.1f ns before the third edge of the FREQUENCY write", number,
+                      lead);
+    where = $sformatf("%s, core edge %0.2f ns after its second edge", where, phase);
+
+    @(posedge fabric_clk);
+    first_edge = $realtime + 4.0 * FABRIC_PERIOD;
+    third_edge = first_edge + 2.0 * FABRIC_PERIOD;
+    align_core(first_edge + FABRIC_PERIOD, phase);
+
+    #(first_edge - FABRIC_PERIOD / 2.0 - $realtime);
+    master_select = 1'b1;
+    master_trans = NONSEQ;
+    master_address = FREQUENCY;
+    master_write = 1'b1;
+    master_size = WORD;
+
+    #(FABRIC_PERIOD);
+    if (ahb_hreadyout)
+      fail($sformatf("%s: the FREQUENCY write took no wait state", where));
+    master_wdata = 32'h0001_1000;
+    master_address = DEVIATION;
+    master_reset_late = 1'b1;
+
+    #(third_edge - lead - $realtime);
+    fabric_rst_n = 1'b0;
+    #(lead + 1.0);
+    master_idle();
+    master_reset_late = 1'b0;
+    #(FABRIC_PERIOD / 2.0 - 1.0);
+    master_wdata = 32'h0000_0155;
+    #(FABRIC_PERIOD);
+    fabric_rst_n = 1'b1;
+
+    ahb_read(FREQUENCY, frequency);
+    ahb_read(DEVIATION, deviation);
+    if ((frequency !== 32'h0001_1000 && frequency !== 32'h0) || deviation !== 32'h0) begin
+      pipeline_wrong++;
+      if (pipeline_first == "")
+        pipeline_first = $sformatf("%s: FREQUENCY reads %08h and DEVIATION %08h", where, frequency, deviation);
+    end
+    if (frequency === 32'h0001_1000)
+      pipeline_written++;
+    pipeline_trials++;
+
+    if (frequency !== 32'h0)
+      ahb_write(FREQUENCY, 32'h0, " (FREQUENCY cleared after a trial)");
+    if (deviation !== 32'h0)
+      ahb_write(DEVIATION, 32'h0, " (DEVIATION cleared after a trial)");
+  endtask
+
+  task automatic test_fabric_reset_pipeline();
+    real leads [0:4] = '{0.2, 1.2, 2.2, 3.2, 4.2};
+    int number;
+    number = 0;
+    for (int index = 0; index < 5; index++)
+      for (int step = 0; step < 28; step++) begin
+        pipeline_trial(leads[index], core_period * (real'(step) + 0.5) / 28.0, number);
+        number++;
+      end
+    $display("fabric_reset_pipeline: %0d trials, FREQUENCY written in %0d, %0d wrong", pipeline_trials,
+             pipeline_written, pipeline_wrong);
+    if (pipeline_wrong > 0)
+      fail($sformatf("%0d of %0d pipelined writes cut by a fabric reset went wrong, first %s", pipeline_wrong,
+                     pipeline_trials, pipeline_first));
+  endtask
+
   // calibration
   task automatic calibration_closed(input string name);
     real early;
@@ -2526,6 +2829,10 @@ module modulation_engine_tb;
   initial begin
     wait (selected == 3);
     test_resets();
+    quiet_engine();
+    test_core_reset_write();
+    test_core_reset_double();
+    test_fabric_reset_pipeline();
     finished = 1'b1;
   end
 
@@ -2584,6 +2891,24 @@ module modulation_engine_tb;
   end
 
   initial begin
+    wait (selected == 13);
+    test_core_reset_write();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 14);
+    test_fabric_reset_pipeline();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 15);
+    test_core_reset_double();
+    finished = 1'b1;
+  end
+
+  initial begin
     logic [31:0] value;
     $timeformat(-9, 3, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
@@ -2591,7 +2916,7 @@ module modulation_engine_tb;
     case (test_name)
       "workload": watchdog_us = 300.0;
       "latency": watchdog_us = 200.0;
-      "resets": watchdog_us = 3000.0;
+      "resets": watchdog_us = 6000.0;
       "calibration": watchdog_us = 1000.0;
       "saturation": watchdog_us = 1000.0;
       "pm_mode": watchdog_us = 300.0;
@@ -2601,6 +2926,9 @@ module modulation_engine_tb;
       "meetings": watchdog_us = 700.0;
       "flags": watchdog_us = 400.0;
       "flag_events": watchdog_us = 400.0;
+      "core_reset_write": watchdog_us = 1500.0;
+      "fabric_reset_pipeline": watchdog_us = 400.0;
+      "core_reset_double": watchdog_us = 800.0;
       default: ;
     endcase
     clear_calibration();
@@ -2638,6 +2966,9 @@ module modulation_engine_tb;
       "meetings": selected = 10;
       "flags": selected = 11;
       "flag_events": selected = 12;
+      "core_reset_write": selected = 13;
+      "fabric_reset_pipeline": selected = 14;
+      "core_reset_double": selected = 15;
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait (finished);
