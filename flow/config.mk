@@ -111,6 +111,10 @@ endif
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+# antenna repair at global route with diodes only (post_global_route.tcl)
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_ANTENNA_ITERATIONS = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # closure on the routed database
