@@ -7,5 +7,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 # of global route
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal5 carries a tenth of the demand, so it loses only 5%, which gives the delay channel's middle
+# rows, where the horizontal layers were full, another track or two
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
