@@ -107,6 +107,51 @@ foreach {name slack} $hold_ends {
 }
 utl::info FLW 964 "[expr {[llength $hold_ends] / 2}] endpoints under the hold margin on the extraction, $hold_cells given a delay cell"
 
+# SRAM pin diodes
+# The diode placed beside each SRAM input before global routing stays on the net that the new buffer
+# now drives from, and the buffer is legalized up to tens of microns from the pin, so the wire into
+# the pin was left without a diode (A_DIN[19] of the complement SRAM at a ratio of 224 in the first
+# build of this stage). Each buffered pin takes its diode back onto its own net.
+set moved_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_net [$iterm getNet]
+    set driver ""
+    foreach other [$pin_net getITerms] {
+      if {[$other isOutputSignal] && [string match sram_input_buffer* [[$other getInst] getName]]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set feed "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set feed [$term getNet]
+      }
+    }
+    if {$feed eq "NULL"} continue
+    set box [$iterm getBBox]
+    set nearest ""
+    set best 0
+    foreach other [$feed getITerms] {
+      if {![string match sram_antenna_* [[$other getInst] getName]]} continue
+      lassign [[$other getInst] getLocation] x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $other
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    $nearest disconnect
+    $nearest connect $pin_net
+    incr moved_diodes
+  }
+}
+utl::info FLW 967 "$moved_diodes SRAM pin diodes moved onto the buffered pin nets"
+
 # Only new and resized cells are legalized, so the routed ones keep their wires.
 set changed {}
 foreach inst [$block getInsts] {
