@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     set pin_net [$iterm getNet]
     set driver ""
     foreach other [$pin_net getITerms] {
-      if {[$other isOutputSignal] && [string match sram_input_buffer* [[$other getInst] getName]]} {
+      if {[$other isOutputSignal] && [string match *sram_input_buffer* [[$other getInst] getName]]} {
         set driver [$other getInst]
       }
     }
