@@ -50,8 +50,8 @@ export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pin_placement.tcl
-# every signal pin where the abstract of release 1.0 has it (fixed_pins.tcl), so the pin placer is skipped
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/fixed_pins.tcl
+# every signal pin moved to where the abstract of release 1.0 has it before global placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_pins.tcl
 export FIXED_PINS_LEF = $(PROJECT_DIR)/views/1.0/modulation_engine.lef
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl

@@ -1,7 +1,8 @@
 # pins of release 1.0
-# Every later release keeps the abstract of 1.0, so each signal pin is placed where that abstract has
-# it, and the pin placer finds nothing left to place. Left to the placer, the pins follow the netlist,
-# and the first build of release 1.2 moved every pin along its edge.
+# Every later release keeps the abstract of 1.0, so each signal pin is moved to where that abstract
+# has it, and fixed there, before global placement. The pin placer follows the netlist, and in the
+# first build of release 1.2 it had moved every pin along its edge. It still runs first, because it
+# stops (SIGABRT) when every pin is already placed.
 set lef [open $::env(FIXED_PINS_LEF)]
 set pin ""
 set layer ""
