@@ -131,3 +131,5 @@ export PORT_CLOCK_LATE = 0.13
 # The SRAM Liberty limits input slew to 0.595 ns at the slow corner.
 export SRAM_INPUT_SLEW = 0.5
 export SRAM_INPUT_BUFFER = sg13g2_buf_4
+# an SRAM output's diode further than this from every gate on its net is removed in the ECO stage
+export SRAM_DIODE_REACH = 20

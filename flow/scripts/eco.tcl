@@ -152,6 +152,52 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 967 "$moved_diodes SRAM pin diodes moved onto the buffered pin nets"
 
+# SRAM output diodes
+# The diodes beside the gates that an SRAM output drives are legalized with the other cells, and in the
+# crowded bands in front of the pins one can end far from its gate, where it protects nothing and its
+# wire loads the SRAM output (u_delay_complement A_DOUT[17] carried 64.94 fF, with its diode 212 um
+# from the pin, in the fresh build of f83599b). The SRAM output's own diffusion protects the net, so
+# such a diode is removed and the net rerouted.
+set removed_diodes 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set gates {}
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      if {[string match sram_antenna_* [[$other getInst] getName]]} {
+        lappend diodes [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        lappend gates [$other getInst]
+      }
+    }
+    foreach diode $diodes {
+      lassign [$diode getLocation] x y
+      set nearest ""
+      foreach gate $gates {
+        lassign [$gate getLocation] gx gy
+        set distance [ord::dbu_to_microns [expr {abs($x - $gx) + abs($y - $gy)}]]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne "" && $nearest <= $::env(SRAM_DIODE_REACH)} continue
+      odb::dbInst_destroy $diode
+      lappend lifted_nets [$net getName]
+      incr removed_diodes
+    }
+  }
+}
+utl::info FLW 968 "$removed_diodes SRAM output diodes further than $::env(SRAM_DIODE_REACH) um from their gates removed"
+
 # Only new and resized cells are legalized, so the routed ones keep their wires.
 set changed {}
 foreach inst [$block getInsts] {
