@@ -160,10 +160,11 @@ sram-loads:
 	$(call sram_loads,$(SRAM_LOAD_SPEF)) > $(SIGNOFF_OUT)/sram_loads.log 2>&1; status=$$?; \
 		grep "^slow_1p08V_125C \|^PASS\|^FAIL\|rror" $(SIGNOFF_OUT)/sram_loads.log | tee $(SIGNOFF_OUT)/sram_loads.txt; exit $$status
 
-# With the extraction's capacitances tripled, the largest SRAM outputs must go over the bound.
+# With the extraction's capacitances made eight times as large, the largest SRAM outputs must go over
+# the bound. Three times served until release 1.2, whose largest load is 31% of the limit.
 sram-loads-bad:
 	mkdir -p $(WORK_HOME)
-	python3 tests/cases/clock_routed_bad/scale_spef.py --spef $(SRAM_LOAD_SPEF) --factor 3 \
+	python3 tests/cases/clock_routed_bad/scale_spef.py --spef $(SRAM_LOAD_SPEF) --factor 8 \
 		--out $(WORK_HOME)/sram_loads_bad.spef
 	$(call sram_loads,$(WORK_HOME)/sram_loads_bad.spef) > $(WORK_HOME)/sram_loads_bad.log 2>&1; test $$? -eq 1
 	grep "FAIL: .* SRAM outputs carry more than 90% of their limit" $(WORK_HOME)/sram_loads_bad.log

@@ -16,7 +16,7 @@ Testbench runs
    * - ``latency``
      - at D = 8 and 512, the offset and the AM scale of the first sample both arrive 15 + R + D beats after the first beat
    * - ``resets``
-     - 126 core resets (1, 3 and 10 cycles) and 126 fabric resets at 14 points of a transfer, including table-swap writes and reads, an access in the first free cycle after each reset, reset values read back, and the D = 512 stream bit-exact after each core reset
+     - 126 core resets (1, 3 and 10 cycles) and 126 fabric resets at 14 points of a transfer, including table-swap writes and reads, an access in the first free cycle after each reset, reset values read back, and the D = 512 stream bit-exact after each core reset. Then, from a stopped engine, 864 single core reset pulses of 0.1 to 13.9 ns from 40 ns before to 15 ns after the address phase of a FREQUENCY, CONTROL.RUN or table window write, and 720 FREQUENCY writes met by a second pulse of 0.1 to 2.9 ns just after the first pulse's flag clears, each write that ends with ERROR read back as having no effect. Last, 140 fabric resets falling 0.2 to 4.2 ns before the third edge of a write whose wait states overlap the next write's address phase, at 28 core clock phases, with FREQUENCY read back as written or 0 and DEVIATION as 0
    * - ``calibration``
      - closed-loop convergence from a 0.4-sample fractional delay at L = 5 and L = 23, stops with errors in flight, capture runs, START while capturing, ABORT
    * - ``saturation``
@@ -36,7 +36,7 @@ Testbench runs
    * - ``flag_events``
      - a clamp on every beat in both stages, with the flags held through a stop that leaves clamping values in the pipeline, cleared while stopped and still clear 3 us later, set again after the restart, still set after a clear while every beat clamps, and unchanged by bit 4 in writes to other registers and by a fabric reset, then 0 after a core reset. Then stops whose RUN-clearing write also sets CLEAR_SATURATION, until the clear has met the last clamp of each stage in its own cycle twice and has come one cycle after it twice
 
-Every STATUS read of every run is held to the model's saturation flags. A read is accepted only where the model gives the same flags for every cycle in which the read and the clears before it can take effect, and the workload's 8,000 beats, with the 8,192 beats that ``tap_pending`` and ``meetings`` run on after them, never set a flag. Two runs change the taps at beats that the model cannot know. After the TAP writes of ``tap_pending`` the reads are accepted because the vector set shows that no coefficients at all could make the workload's equalizer clamp (the number of taps times the largest equalizer input stays within full scale). In ``calibration``, the generator shows that no mix of the cleared and the preloaded taps could make the equalizer clamp up to the second start, and the bench fails if the preload ends less than 40 beats before it. All twelve runs pass, in 3.0 s of simulation together (Verilator's wall times, from 61 us of simulated time in ``latency`` to 1 ms in ``resets``) against the sign-off's budget of 40 s. The bench check, with its Verilator build, took 28 s. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name, and for the flags a read past the beats that a vector set covers, a read that the model cannot decide, a workload whose equalizer could clamp after the unfollowed TAP writes, and a second start too close to the preload).
+Every STATUS read of every run is held to the model's saturation flags. A read is accepted only where the model gives the same flags for every cycle in which the read and the clears before it can take effect, and the workload's 8,000 beats, with the 8,192 beats that ``tap_pending`` and ``meetings`` run on after them, never set a flag. Two runs change the taps at beats that the model cannot know. After the TAP writes of ``tap_pending`` the reads are accepted because the vector set shows that no coefficients at all could make the workload's equalizer clamp (the number of taps times the largest equalizer input stays within full scale). In ``calibration``, the generator shows that no mix of the cleared and the preloaded taps could make the equalizer clamp up to the second start, and the bench fails if the preload ends less than 40 beats before it. All twelve runs pass, in 5.0 s of simulation together (Verilator's wall times, from 61 us of simulated time in ``latency`` to 2 ms in ``resets``, which takes 2.3 s) against the sign-off's budget of 40 s. The bench check, with its Verilator build, took 16 s. On the RTL of commit 8b31493, before the bridge mends, ``resets`` fails on its single pulses (116 of 448 FREQUENCY, 75 of 224 CONTROL.RUN and 58 of 192 table window writes answered ERROR and performed after the reset), and its pipelined trials, run alone as ``+test=fabric_reset_pipeline``, fail in 30 of 140. On a copy of the mended bridge with the clear hold-off taken out, the double pulses fail in 46 of 720 and the single pulses pass. Every check of the bench was seen to fail on a bad input (a flipped expected bit, a missing vector file, a corrupted running-sum reference, a stub in place of the design and an unknown run name, and for the flags a read past the beats that a vector set covers, a read that the model cannot decide, a workload whose equalizer could clamp after the unfollowed TAP writes, and a second start too close to the preload).
 
 Requests that meet
 ------------------
@@ -120,6 +120,10 @@ From ``signoff run --only coverage,mutants`` on the RTL with the shared delay, s
 
 The one survivor of that draw holds bit 10 of the complement's rounded value at 0 in the lower saturation compare of ``saturating_register``. It has no effect on any output, although the tool did not prove it. For a value v at or above -131072, the low 17 bits k of v are v + 131072, and the mutant compares v - 1024 against -131072 only when bit 10 of k is set, so k is at least 1024 and the compare stays false. Below -131072 the mutant makes v smaller still, and the compare stays true.
 
+On the RTL of release 1.2 (commit c14921d), ``signoff run --only lock,design,bench,coverage,mutants,faults`` gave 99.2% of lines (610 of 615) and 98.8% of branches (242 of 245), with the same lines unreached, and caught 30 of 30 drawn mutants (2 more proved equivalent, 1 set aside) and 20 of 20 in control logic.
+
+Four mutants of the mended bridge were also made by hand, outside the sign-off's draw, and run with ``resets`` and ``registers``. Loading the hold registers on the address phase again fails both runs, and a clear hold-off of one cycle in place of two fails the double pulses of ``resets`` (46 of 720). Two survive. Dropping the core copy of the flag from the accept term changes nothing, because the request-seen-low bit is cleared while that copy is set and can only be set again after it clears, so the term is redundant. Keeping the request-seen-low bit while the copy is set is not redundant, but it only matters when the flag's synchronizer resolves a core cycle ahead of the request's, after the fabric edge that both drops an errored request and clears the flag. A zero-delay simulation, in which both synchronizers take exactly two edges, cannot show that, and the bench has no test that forces it. This is an open weakness of the bench.
+
 The draw at commit ffca84d, before the shared modules, left three other survivors. They are weaknesses of observability at the ports, not of the bench's checks, and none could be proved equivalent by the tool within its time.
 
 .. list-table:: Surviving mutants of earlier draws
@@ -187,11 +191,11 @@ Own checks
      - utilization, SRAM keep-outs, pin sides, macro orientation and corners, scan chains and the lockup latch, routing layers
      - a DEF with one SRAM turned by 90 degrees (``make check-floorplan-bad``)
    * - ``scripts/clock_report.py``
-     - insertion delay and skew of ``core_clk`` at the slow corner after the tree, and every core port register within 0.15 ns of the mean arrival
+     - insertion delay and skew of ``core_clk`` at the slow corner after the tree, over the registers and the six SRAM clock pins, and every core port register within 0.15 ns of the mean register arrival. Fewer or more than six SRAM clock pins stop it
      - the placed database, which has no tree (``make clock-report-bad``)
    * - ``scripts/clock_report.py --spef``
      - the same limits on the routed database after the ECO stage, with the sign-off extraction of the slow corner. An extraction name that the database does not have fails the report
-     - the signed database with the sign-off extraction's capacitances made three times as large, where the insertion delay reads 3.460 ns on the fresh build of 5d5d6dd (``make clock-report-routed-bad``). Until release 1.0 the bad input was the routed database before the ECO stage, where two calibration input registers lay 0.161 ns after the mean; in the build of 5d5d6dd that database met the window, so the target failed
+     - the signed database with the sign-off extraction's capacitances made three times as large, where the insertion delay reads 3.460 ns on the fresh build of 5d5d6dd (``make clock-report-routed-bad``). Until release 1.0 the bad input was the routed database before the ECO stage, where two calibration input registers lay 0.161 ns after the mean; in the build of 5d5d6dd that database met the window, so the target failed. The signed database with each SRAM clock pin's last wire segment at 100 kohm, where the SRAMs alone arrive late and the skew of the domain breaks its limit (``make clock-report-sram-bad``)
    * - ``scripts/broadcast_fanout.py``
      - every copy of the crossover and equalizer sample broadcasts and of the error sign drives at most 24 loads, with the listing of all copies
      - a netlist in which one broadcast register drives 30 gates (``make broadcast-fanout-bad``)
@@ -215,13 +219,16 @@ Own checks
      - a report with one Metal1 spacing marker (``make drc-extra-bad``)
    * - ``scripts/report_sram_loads.tcl``
      - the load on every used SRAM output at the slow corner, on the signed database with the sign-off extraction, within 90% of the macro's limit of 64 fF, listed with the setup slack of its read path (``make sram-loads``, in ``make signoff``)
-     - the signed database with the sign-off extraction's capacitances made three times as large (``make sram-loads-bad``, in ``make signoff``), and the sign-off data of the build of 5d5d6dd, run by hand, where two outputs carry 65.82 and 63.73 fF
+     - the signed database with the sign-off extraction's capacitances made eight times as large (``make sram-loads-bad``, in ``make signoff``; three times until release 1.2, whose loads are lower), and the sign-off data of the build of 5d5d6dd, run by hand, where two outputs carry 65.82 and 63.73 fF
    * - ``scripts/check_spares.py``
      - every spare group holds the planned mix, gates, ties and diodes are dont_touch and the flops are not, every spare input is tied in its own group at the right level, every spare flop is on the ``core_clk`` tree, no standard cell lies more than 110 um from a group, the groups stand at most 150 um apart on average along the rows and columns of the grid, and spare area is 1 to 3% of the standard-cell area (fill left out). It also writes the spare listing of the views
      - the placed database with every other column of groups removed, one spare gate free of dont_touch and one spare flop off the clock (``make check-spares-bad``)
    * - ``scripts/check_floorplan.py``, scan group, and ``scripts/run_scan_shift.sh``
      - both leave the spare flops out of the scan flops by name and print their count, and then hold every other scan flop to a chain
      - the same databases with the spares counted (``make check-floorplan-spares-bad``, ``make scan-shift-spares-bad``)
+   * - ``scripts/check_sram_inputs.py``
+     - in the synthesized netlist, every flop in the combinational fan-in of an input pin of the six SRAMs has its asynchronous clear and set tied inactive, so that no reset changes an SRAM input between ``core_clk`` edges (``make sram-inputs``, in ``make ci`` and ``make signoff``). An unread line, a missing SRAM, an unknown cell or an undriven net stops it
+     - a small netlist with an asynchronously cleared flop in front of an SRAM enable and a reset-free one in front of an address bit (``make sram-inputs-bad``, in ``make ci``), and the RTL of commit 8b31493 synthesized by hand, where it named 175 flops
    * - ``scripts/eco_patch.py``
      - the changed endpoints between a signed netlist and a resynthesized one, decided by structure or proved with z3, and a patch of spare kinds whose cut points and result are proved equal to the new netlist before it is written
      - three small cases (``make eco-patch-cases``): a new signal from a port the old design lacks, a register moved to another clock, and a found patch with one cut point moved to a wrong net before the final proof
@@ -242,4 +249,4 @@ Not checked
 
 From release 1.1 on, ``make antenna-strict`` runs a stricter copy of the kit's antenna deck on a GDS and counts its markers (runs/18-release-1.1.rst). Before that, the same probe was run by hand: the kit's antenna deck, changed so that a net's small diodes give it no credit and only a diode over 0.16 um2 protects it, found nothing in any category in the GDS after the ECO stage of the build of runs/10-port-register-eco.rst (16 minutes in KLayout). The sign-off's antenna check and the router's own passed as well.
 
-Gate-level simulation of the synthesized and final netlists passes every run from three random starts and from all ones, after a testbench fault was fixed that only random starts exposed (runs/04-first-signoff.rst). ``scripts/run_scan_shift.sh`` shifts a distinct pattern through all eight chains of the placed netlist, with the lengths traced from the database (531 and 530 flops), and fails with ``--scan-enable-low`` or a wrong ``--expect``. ``scripts/run_reset_x.sh`` runs Icarus from unknown resets and finds every output known after reset, and fails with ``+no_core_reset``.
+Gate-level simulation of the synthesized and final netlists passes every run from three random starts and from all ones, after a testbench fault was fixed that only random starts exposed (runs/04-first-signoff.rst). ``scripts/run_scan_shift.sh`` shifts a distinct pattern through all eight chains of the placed netlist, with the lengths traced from the database (537 and 536 flops in release 1.2), and fails with ``--scan-enable-low`` or a wrong ``--expect``. ``scripts/run_reset_x.sh`` runs Icarus from unknown resets and finds every output known after reset, and fails with ``+no_core_reset``.
