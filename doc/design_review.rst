@@ -204,6 +204,8 @@ The first build with spares failed sign-off on one SRAM output's capacitance (ru
      - ``make base`` builds 4300ff5 by its own flow and stops unless both databases and the GDS are those of the 1.1 record.
      - the rebuild on a new machine with all three equal, and the check failing when the database before the closing ECO stands for the signed one; ``make base-check-bad`` not yet run (runs/19-release-1.2-base-and-stage.rst)
 
+Release 1.2 was laid out anew rather than changed in metal, so the rows G1 to G5 stay as the metal-only attempt left them, and its stage runs at commit 8b31493.
+
 After release 1.1, timed simulation of the RTL with short reset pulses near a transfer, and a reading of the clock report, found the four faults below. Release 1.2 carries the mends.
 
 .. list-table::

@@ -35,6 +35,8 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and may be asserted independently. Each is synchronized inside the macro. The AHB master that drives the macro's slave port must be held in reset by ``fabric_rst_out_n``, the macro's synchronized fabric reset, because the bridge records no transfer before that output rises. What each reset alone does is given in the specification, section Clocks, resets and modes.
 
+A core reset of any length, even far shorter than a core cycle, ends a transfer that meets it with ERROR, and such a transfer has no effect after the reset. Only an SRAM window write that the core had already performed keeps its effect. A fabric reset drops a pending transfer without a response, and the bridge takes no address phase while it is in reset, so a master whose outputs outlast ``fabric_rst_out_n`` by a cycle cannot start a transfer. The SRAM inputs are driven only by registers that change at ``core_clk`` edges, so a core reset never disturbs the SRAMs, but the registers that take the reset synchronously need ``core_clk`` running while the reset is applied, for at least the two cycles that the reset synchronizer holds it after release.
+
 Port budgets
 ------------
 
@@ -77,7 +79,7 @@ The macro carries no metal or active fill, and it was extracted and timed withou
 Scan
 ----
 
-Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_mode`` and ``scan_enable`` high in shift. In functional use both must be tied or driven low. Chain 7 starts with the fabric-domain flops and passes into core flops through a lockup latch. In test mode the reset synchronizers are bypassed, so ``core_rst_n`` and ``fabric_rst_n`` control the flops directly. The 140 spare flops are of the scan type but on no chain, so the chains keep their 1.0 lengths of 534 flops, and a register taken from a spare in a metal-only change is not scanned.
+Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_mode`` and ``scan_enable`` high in shift. In functional use both must be tied or driven low. Chain 7 starts with the fabric-domain flops and passes into core flops through a lockup latch. In test mode the reset synchronizers are bypassed, so ``core_rst_n`` and ``fabric_rst_n`` control the flops directly. The 140 spare flops are of the scan type but on no chain, so a register taken from a spare in a metal-only change is not scanned. In release 1.2 the chains hold 4,291 flops, 537 in chains 0 to 2 and 536 in the others, and chain 7 starts with 102 fabric-domain flops.
 
 Spare cells
 -----------
@@ -91,7 +93,7 @@ The spare gates' inputs are tied low and their outputs are open. The spare flops
 Metal-only changes
 ------------------
 
-A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. ``make eco-trial`` runs the procedure on the signed database from end to end, with the trial's own sign-off and its scan shift simulation, and ``make eco-trial-layout`` then runs the stricter antenna deck and the kit's extra DRC deck on its GDS. The trials are recorded in runs/17-metal-eco-trial.rst and runs/18-release-1.1.rst.
+A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. At commit 4300ff5, ``make eco-trial`` runs the procedure on the signed database of 1.1 from end to end, with the trial's own sign-off and its scan shift simulation, and ``make eco-trial-layout`` then runs the stricter antenna deck and the kit's extra DRC deck on its GDS. The trials are recorded in runs/17-metal-eco-trial.rst and runs/18-release-1.1.rst. The later stage that holds every other net while it routes the changed ones (commit 8b31493, runs/19-release-1.2-base-and-stage.rst) is not finished, and release 1.2 keeps its spares free, so a metal-only change of 1.2 starts from the procedure below on the 1.2 database.
 
 1. The RTL, bench and document changes are written as patches in ``eco/NAME`` and applied to a copy, so that the released files stay as they are and the start database can be rebuilt.
 2. The copy is synthesized with the flow's own script, in a variant of its own.

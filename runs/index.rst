@@ -296,6 +296,56 @@ Every run that decided something is listed here, failed ones too, with a short r
      - not read
      - 42,077 and 26 spares
      - not read
+   * - release 1.2, first fresh build (runs/20-release-1.2.rst)
+     - c14921d
+     - global route, GRT-0232 in the reroute after the setup repair
+     - -0.092 (after the global-route repair)
+     - -0.4 (endpoints)
+     - +0.032
+     - 24 cells of 1 track, delay channel
+     - not run
+     - 42,405
+     - not read
+   * - release 1.2, global route again from the same tree database, Metal3 at 60%, then diodes only (runs/20-release-1.2.rst)
+     - f98bdd1, 2d3650d
+     - global route, GRT-0232 in the antenna repair's reroute
+     - -0.092
+     - -0.4
+     - +0.032
+     - 3 cells, then 7 cells of 1 track, delay channel
+     - not run
+     - 42,405
+     - not read
+   * - release 1.2, fresh build of b002563 (runs/20-release-1.2.rst)
+     - b002563
+     - GDS after the ECO, sign-off FAIL (rebuilt: pins moved; antenna: one SRAM input net at 224 of 200)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 42,405
+     - not read
+   * - release 1.2, fresh build of f83599b (runs/20-release-1.2.rst)
+     - f83599b
+     - GDS after the ECO, sign-off FAIL (electrical: one SRAM output at 64.94 fF of 64), every other check passed
+     - +0.253
+     - 0.0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 42,405
+     - 66.0%
+   * - release 1.2: fresh make signoff with the locked limits compared, and --release (runs/20-release-1.2.rst)
+     - 24d7b6b
+     - GDS after the ECO, sign-off PASS and release PASS with the renewed record compared, own scripts passed but the SRAM load bad input, strengthened in f0a50de
+     - +0.253
+     - 0.0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 42,405
+     - 66.0%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 
