@@ -128,7 +128,9 @@ scan-shift-used-bad:
 	grep "Error: .* of .* scan flops are on a chain" $(WORK_HOME)/scan_shift_used_bad.log
 
 # SRAM inputs
-# Every flop in the fan-in of an SRAM input pin must have its asynchronous clear and set tied off.
+# Every flop in the fan-in of an SRAM input pin must have its asynchronous clear and set tied off, and
+# a reset may reach those flops, through their data or their clock gates' enables, only through flops
+# without an asynchronous clear or set.
 SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_INPUT_ARGS = --liberty $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(SRAM_MACROS),--liberty $(SRAM_LIB)/$(sram)_typ_1p20V_25C.lib --macro $(sram))
@@ -136,16 +138,27 @@ SRAM_INPUT_ARGS = --liberty $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 .PHONY: sram-inputs sram-inputs-bad
 
 sram-inputs:
-	python3 scripts/check_sram_inputs.py --netlist $(RESULTS)/1_2_yosys.v $(SRAM_INPUT_ARGS)
+	python3 scripts/check_sram_inputs.py --netlist $(RESULTS)/1_2_yosys.v $(SRAM_INPUT_ARGS) \
+		--reset-port core_rst_n --reset-port fabric_rst_n
 
-# The bad netlist has a flop with its reset on the port in front of an SRAM enable, and a flop with its
-# reset tied off in front of an address bit.
+# The first bad netlist has a flop with its reset on the reset port in front of an SRAM enable, and a
+# flop with its reset tied off in front of an address bit. In the second, an SRAM enable flop takes
+# its synchronous reset from a reset synchronizer with an asynchronous clear, and the clock gate of a
+# flop in front of an address bit takes its enable from the reset port, while a third flop takes its
+# reset from a registered copy.
 sram-inputs-bad:
 	mkdir -p $(WORK_HOME)
 	python3 scripts/check_sram_inputs.py --netlist tests/cases/sram_inputs_bad/sram_inputs_bad.v $(SRAM_INPUT_ARGS) \
-		> $(WORK_HOME)/sram_inputs_bad.log 2>&1; test $$? -eq 1
+		--reset-port rst_n > $(WORK_HOME)/sram_inputs_bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL: u_table/strobe.* reaches u_table/u_macro A_MEN$$" $(WORK_HOME)/sram_inputs_bad.log
 	! grep "address_q" $(WORK_HOME)/sram_inputs_bad.log
+	python3 scripts/check_sram_inputs.py --netlist tests/cases/sram_inputs_bad/reset_edges_bad.v $(SRAM_INPUT_ARGS) \
+		--reset-port rst_n > $(WORK_HOME)/reset_edges_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL: u_table/reset_sync.* reaches the data or clock gate enable of u_table/strobe.* in front of SRAM inputs$$" \
+		$(WORK_HOME)/reset_edges_bad.log
+	grep "^FAIL: reset port rst_n reaches the data or clock gate enable of u_table/select.* in front of SRAM inputs$$" \
+		$(WORK_HOME)/reset_edges_bad.log
+	! grep "reset_copy\|address_q" $(WORK_HOME)/reset_edges_bad.log
 
 # Load and read-path setup slack of every used SRAM output at the slow corner, on the sign-off's
 # database and extraction. Each load must stay within 90% of the macro's limit.

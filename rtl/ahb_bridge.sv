@@ -3,6 +3,7 @@ module ahb_bridge (
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_sync_rst_n,
   input  logic        ahb_hsel,
   input  logic [12:0] ahb_haddr,
   // SEQ and NONSEQ are handled alike, as are IDLE and BUSY
@@ -91,8 +92,8 @@ module ahb_bridge (
     .sync_out (flag_sync)
   );
 
-  // both handshake synchronizers reset to one, so that after a reset each side waits for the
-  // other side's real level before it acts
+  // the acknowledge synchronizer resets to one, so that after a fabric reset the fabric side waits
+  // for the core side's real level before it acts
   synchronizer #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -170,6 +171,10 @@ module ahb_bridge (
   end
 
   // core side
+  // The core side reaches the SRAM inputs through the register file, so it takes the core reset at
+  // a clock edge from the synchronous copy. Its synchronizers have no reset and pass the real levels
+  // throughout. A request raised before the reset is still refused after it, because
+  // request_seen_low is cleared by the reset and while the flag copy is set.
   logic core_flag_sync;
   logic request_sync;
   logic request_seen_low;
@@ -178,20 +183,16 @@ module ahb_bridge (
   logic local_error;
   logic complete;
 
-  synchronizer #(
-    .RESET_VALUE (1'b1)
-  ) u_core_flag_sync (
+  synchronizer u_core_flag_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_reset_flag),
     .sync_out (core_flag_sync)
   );
 
-  synchronizer #(
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  synchronizer u_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -202,8 +203,8 @@ module ahb_bridge (
   assign accept = request_sync && request_seen_low && !core_flag_sync && !busy && !acknowledge;
   assign complete = core_done || local_error;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
       request_seen_low <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;

@@ -1,6 +1,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_enable,
   input  logic        capture_start,
   input  logic        capture_abort,
@@ -19,12 +20,13 @@ module capture (
 );
 
   // run control
+  // busy and the count lead to the channel registers, so they take the synchronous reset
   logic take;
 
   assign take = capture_valid && busy && !capture_start && !capture_abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       busy <= 1'b0;
       count <= '0;
     end else if (capture_abort) begin
@@ -55,7 +57,7 @@ module capture (
   );
 
   // The channel registers reach the SRAM address and data only in the cycle after a take has
-  // loaded them and have no reset. The write strobe takes the reset at a clock edge.
+  // loaded them and have no reset. The write strobe takes the synchronous reset.
   always_ff @(posedge channel_clk) begin
     write_address <= count[7:0];
     error_sample <= capture_error;
@@ -63,7 +65,7 @@ module capture (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= take;

@@ -1,6 +1,7 @@
 module crossover (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_enable,
   input  logic        advance,
   input  logic [17:0] offset,
@@ -18,9 +19,10 @@ module crossover (
 
   logic gated_clk;
 
+  // the gate opens during reset for the output registers, which take the synchronous reset
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (gated_clk)
   );
@@ -103,17 +105,19 @@ module crossover (
   assign difference = 28'($signed({offset_aligned, 6'b0})) - 28'(low_copy_q);
   assign complement_rounded = 22'((difference + 28'sd31 + 28'(difference[6])) >>> 6);
 
-  saturating_register u_complement (
+  // The complement and the aligned AM scale feed the delay line's pair registers, which drive the
+  // delay SRAM data, so they take the synchronous reset.
+  saturating_register #(.SYNC_RESET(1'b1)) u_complement (
     .clk   (gated_clk),
-    .rst_n (rst_n),
+    .rst_n (sync_rst_n),
     .value (complement_rounded),
     .q     (complement)
   );
 
   // am alignment
-  delay_chain #(.WIDTH(16), .DEPTH(AM_DELAY)) u_am_delay (
+  delay_chain #(.WIDTH(16), .DEPTH(AM_DELAY), .SYNC_RESET(1'b1)) u_am_delay (
     .clk   (gated_clk),
-    .rst_n (rst_n),
+    .rst_n (sync_rst_n),
     .d     (am_scale),
     .q     (am_aligned)
   );

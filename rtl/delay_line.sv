@@ -1,6 +1,7 @@
 module delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_enable,
   input  logic        advance,
   input  logic [9:0]  delay,
@@ -24,9 +25,10 @@ module delay_line (
   logic output_clk;
   logic output_enable;
 
+  // the gate opens during reset for the hold registers, which take the synchronous reset
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (gated_clk)
   );
@@ -59,14 +61,14 @@ module delay_line (
   // parity of D + 1, so that the read register holds each pair for exactly the two advances at
   // which the output register takes its halves. The first pair read after a restart is 2 - ceil(D/2).
   assign first_read_pointer = 8'd2 - 8'(delay[9:1] + 9'(delay[0]));
-  assign pair_enable = (advance & phase_q) | !rst_n;
+  assign pair_enable = (advance & phase_q) | !sync_rst_n;
   assign output_enable = advance | restart;
   assign take_sample = fill_remaining_q <= 10'd1;
 
-  // Restart arrives only while the back end is stopped. These registers and the pair registers
-  // drive the SRAM inputs and take the reset at a clock edge.
+  // Restart arrives only while the back end is stopped. These registers and the pair and hold
+  // registers drive the SRAM inputs and take the synchronous reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       phase_q <= 1'b0;
       access_write_q <= 1'b1;
       address_q <= 8'hFF;
@@ -110,8 +112,8 @@ module delay_line (
   logic [35:0] pair_complement_q;
   logic [31:0] pair_am_q;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clk) begin
+    if (!sync_rst_n) begin
       hold_complement_q <= '0;
       hold_am_q <= '0;
     end else begin
@@ -121,7 +123,7 @@ module delay_line (
   end
 
   always_ff @(posedge pair_clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       pair_complement_q <= '0;
       pair_am_q <= '0;
     end else begin

@@ -1,6 +1,7 @@
 module deviation (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic [17:0] waveform,
   input  logic        waveform_valid,
   input  logic [17:0] deviation_gain,
@@ -36,6 +37,7 @@ module deviation (
   );
 
   // carrier and valid alongside
+  // the valids lead to the delay SRAM enables through advance, so they take the synchronous reset
   logic [17:0] carrier_6;
   logic [17:0] carrier_7;
   logic        valid_6;
@@ -45,11 +47,17 @@ module deviation (
     if (!rst_n) begin
       carrier_6 <= '0;
       carrier_7 <= '0;
-      valid_6 <= 1'b0;
-      valid_7 <= 1'b0;
     end else begin
       carrier_6 <= am_carrier;
       carrier_7 <= carrier_6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
+    end else begin
       valid_6 <= waveform_valid;
       valid_7 <= valid_6;
     end
@@ -101,9 +109,9 @@ module deviation (
     end
   end
 
-  // advance enables the delay SRAMs, so it takes the reset at a clock edge
+  // advance enables the delay SRAMs, so it takes the synchronous reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       advance <= 1'b0;
     end else begin
       advance <= valid_7;

@@ -3,6 +3,7 @@ module lms_update #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         sync_rst_n,
   input  logic                         scan_enable,
   input  logic                         advance,
   input  logic [17:0]                  broadcast_sample,
@@ -43,16 +44,24 @@ module lms_update #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= '0;
-      error_valid_q <= 1'b0;
-      update_valid_q <= 1'b0;
-      accumulated_q <= 1'b0;
       coefficient_load_q <= 1'b0;
     end else begin
       error_q <= cal_error;
+      coefficient_load_q <= accumulator_enable;
+    end
+  end
+
+  // the valids lead to the capture SRAMs and to the access rules of the memory strobes, so they take
+  // the synchronous reset
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      error_valid_q <= 1'b0;
+      update_valid_q <= 1'b0;
+      accumulated_q <= 1'b0;
+    end else begin
       error_valid_q <= cal_valid & accept;
       update_valid_q <= error_valid_q;
       accumulated_q <= update_valid_q;
-      coefficient_load_q <= accumulator_enable;
     end
   end
 
@@ -71,9 +80,10 @@ module lms_update #(
     .gated_clk   (line_clk)
   );
 
+  // the gate opens during reset for the capture registers, which take the synchronous reset
   clock_gate u_update_clock_gate (
     .clk         (clk),
-    .enable      (error_valid_q),
+    .enable      (error_valid_q || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (update_clk)
   );
@@ -146,8 +156,8 @@ module lms_update #(
   logic [15:0] capture_error_q;
   logic [17:0] capture_stimulus_q;
 
-  always_ff @(posedge update_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge update_clk) begin
+    if (!sync_rst_n) begin
       capture_error_q <= '0;
       capture_stimulus_q <= '0;
     end else begin

@@ -40,7 +40,7 @@ module modulation_engine #(
   assign scan_out = '0;
 
   // resets
-  // the registers in front of the SRAM inputs take the core reset synchronously
+  // the synchronous copy below samples the core reset as data
   /* verilator lint_off SYNCASYNCNET */
   logic core_reset_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -62,6 +62,15 @@ module modulation_engine #(
 
   assign fabric_rst_out_n = fabric_reset_n;
 
+  // The registers in front of the SRAM inputs, and the registers that feed them, take this copy of the
+  // core reset at a clock edge. It comes from one flop without a clear, so all its loads see an
+  // assertion at the same edge, wherever the assertion falls against the clock.
+  logic core_sync_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_sync_reset_n <= core_reset_n;
+  end
+
   // register access
   logic        core_request;
   logic [12:0] core_address;
@@ -76,6 +85,7 @@ module modulation_engine #(
     .fabric_rst_n    (fabric_reset_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .core_sync_rst_n (core_sync_reset_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -145,6 +155,7 @@ module modulation_engine #(
   ) u_register_file (
     .clk                       (core_clk),
     .rst_n                     (core_reset_n),
+    .sync_rst_n                (core_sync_reset_n),
     .scan_enable               (scan_enable),
     .core_request              (core_request),
     .core_address              (core_address),
@@ -221,6 +232,7 @@ module modulation_engine #(
   nco_source u_nco_source (
     .clk                     (core_clk),
     .rst_n                   (core_reset_n),
+    .sync_rst_n              (core_sync_reset_n),
     .scan_enable             (scan_enable),
     .issue                   (issue),
     .frequency               (frequency),
@@ -243,6 +255,7 @@ module modulation_engine #(
   deviation u_deviation (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .sync_rst_n     (core_sync_reset_n),
     .waveform       (waveform),
     .waveform_valid (waveform_valid),
     .deviation_gain (deviation_gain),
@@ -272,6 +285,7 @@ module modulation_engine #(
   crossover u_crossover (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .sync_rst_n   (core_sync_reset_n),
     .scan_enable  (scan_enable),
     .advance      (advance),
     .offset       (offset),
@@ -285,6 +299,7 @@ module modulation_engine #(
   delay_line u_delay_line (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .sync_rst_n         (core_sync_reset_n),
     .scan_enable        (scan_enable),
     .advance            (advance),
     .delay              (delay),
@@ -317,6 +332,7 @@ module modulation_engine #(
   ) u_lms_update (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .sync_rst_n       (core_sync_reset_n),
     .scan_enable      (scan_enable),
     .advance          (advance),
     .broadcast_sample (broadcast_sample),
@@ -339,6 +355,7 @@ module modulation_engine #(
   capture u_capture (
     .clk                       (core_clk),
     .rst_n                     (core_reset_n),
+    .sync_rst_n                (core_sync_reset_n),
     .scan_enable               (scan_enable),
     .capture_start             (capture_start),
     .capture_abort             (capture_abort),

@@ -1,6 +1,7 @@
 module nco_source (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_enable,
   input  logic        issue,
   input  logic [31:0] frequency,
@@ -21,9 +22,9 @@ module nco_source (
 );
 
   // phase register (cycle 0)
-  // The top byte addresses the active table and takes the reset at a clock edge.
+  // The top byte addresses the active table and takes the synchronous reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       phase <= '0;
     end else if (phase_write) begin
       phase <= phase_write_data;

@@ -3,6 +3,7 @@ module register_file #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           sync_rst_n,
   input  logic                           scan_enable,
   input  logic                           core_request,
   // the bridge rejects unaligned accesses, so the byte offset is not decoded here
@@ -96,16 +97,17 @@ module register_file #(
   assign tap_hit = (word[9:3] == 7'h04) && ({1'b0, index} < 4'(EQUALIZER_TAPS));
 
   // access rules
+  // The window rule stands apart, because the memory strobes decode it and must not depend on the
+  // register rules.
+  logic window_error;
   logic request_error;
+
+  assign window_error = window[1] ? capture_busy : (window[0] == table_select);
 
   always_comb begin
     request_error = 1'b0;
     if (!register_space) begin
-      if (!window[1]) begin
-        request_error = (window[0] == table_select);
-      end else begin
-        request_error = capture_busy;
-      end
+      request_error = window_error;
     end else begin
       case (word)
         WORD_ID, WORD_STATUS, WORD_CAPTURE_COUNT, WORD_CONFIG: begin
@@ -140,10 +142,12 @@ module register_file #(
   assign register_write = core_request && core_write && register_space && !request_error;
 
   // access pulses
+  // Several of them reach the SRAM inputs through the NCO phase, the delay line and the capture
+  // channel, so they take the synchronous reset.
   logic register_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       register_done <= 1'b0;
       core_error <= 1'b0;
       phase_write <= 1'b0;
@@ -162,15 +166,16 @@ module register_file #(
     end
   end
 
-  // The memory strobes drive SRAM enables. The core reset clears them at a clock edge, because
-  // between edges it would meet the macro's setup and hold window.
+  // The memory strobes drive SRAM enables. They take the synchronous reset, because between edges
+  // the reset would meet the macro's setup and hold window, and because each table's address follows
+  // TABLE_SELECT, which must see the same edge of the reset as the strobe.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       table_access <= 1'b0;
       capture_access <= 1'b0;
     end else begin
-      table_access <= core_request && !register_space && !window[1] && !request_error;
-      capture_access <= core_request && !register_space && window[1] && !request_error;
+      table_access <= core_request && !register_space && !window[1] && !window_error;
+      capture_access <= core_request && !register_space && window[1] && !window_error;
     end
   end
 
@@ -212,19 +217,23 @@ module register_file #(
   end
 
   // control
-  // RUN and TABLE_SELECT decode into the table enables and addresses. CONTROL therefore takes its
-  // reset at a clock edge, and its clock gate opens during reset.
+  // RUN and TABLE_SELECT decode into the table enables and addresses. CONTROL therefore takes the
+  // synchronous reset, and its clock gate opens during reset. A CONTROL write is never refused, so
+  // the gate's enable leaves out the access rules.
   logic control_clk;
+  logic control_write;
+
+  assign control_write = core_request && core_write && register_space && (word == WORD_CONTROL);
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      ((register_write && (word == WORD_CONTROL)) || !rst_n),
+    .enable      (control_write || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       run <= 1'b0;
       pm_mode <= 1'b0;
       cal_enable <= 1'b0;
@@ -238,17 +247,19 @@ module register_file #(
   end
 
   // frequency
+  // FREQUENCY feeds the NCO phase, which addresses the active table, so it takes the synchronous
+  // reset with its clock gate open during reset
   logic frequency_clk;
 
   clock_gate u_frequency_gate (
     .clk         (clk),
-    .enable      (register_write && (word == WORD_FREQUENCY)),
+    .enable      ((register_write && (word == WORD_FREQUENCY)) || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (frequency_clk)
   );
 
-  always_ff @(posedge frequency_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge frequency_clk) begin
+    if (!sync_rst_n) begin
       frequency <= '0;
     end else begin
       frequency <= core_write_data;
@@ -328,17 +339,18 @@ module register_file #(
   end
 
   // delay
+  // DELAY feeds the delay line's access schedule, so it takes the synchronous reset like FREQUENCY
   logic delay_clk;
 
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (register_write && (word == WORD_DELAY)),
+    .enable      ((register_write && (word == WORD_DELAY)) || !sync_rst_n),
     .test_enable (scan_enable),
     .gated_clk   (delay_clk)
   );
 
-  always_ff @(posedge delay_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge delay_clk) begin
+    if (!sync_rst_n) begin
       delay <= 10'd8;
     end else begin
       delay <= core_write_data[9:0];

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Flops with a live asynchronous clear or set in the fan-in of SRAM input pins of a netlist."""
+"""Registers in front of the SRAM input pins of a netlist that a reset can reach between clock edges.
+
+Every flop in the combinational fan-in of an SRAM input must have its asynchronous clear and set tied
+inactive. The combinational fan-in of each such flop's data pins, and of the enables of the clock gates
+in front of its clock pin, must hold no flop with a live asynchronous clear or set and no reset port, so
+that a reset reaches those flops only through flops that change at clock edges.
+"""
 
 import argparse
 import re
@@ -76,7 +82,7 @@ def read_liberty(path, cells):
         if key in ('clear', 'preset') and stack and stack[-1] in ('ff', 'latch'):
             cell['async'].append(value)
         elif pin is not None and stack[-1] in ('pin', 'bus'):
-            if key in ('direction', 'function', 'clock'):
+            if key in ('direction', 'function', 'clock', 'clock_gate_out_pin', 'clock_gate_clock_pin'):
                 cell['pins'][pin].setdefault(key, value)
     if stack:
         raise CheckError(f'{path}: unbalanced braces')
@@ -477,6 +483,7 @@ def main():
     arguments.add_argument('--liberty', action='append', required=True)
     arguments.add_argument('--macro', action='append', required=True)
     arguments.add_argument('--top')
+    arguments.add_argument('--reset-port', action='append', required=True)
     options = arguments.parse_args()
 
     cells = {}
@@ -611,21 +618,153 @@ def main():
                         entry = failures.setdefault(source_instance, (source_kind, ', '.join(sorted(live)), []))
                         entry[2].append(label)
 
+    # the reset's paths into the registers in front of the SRAM inputs
+    reset_ports = set(options.reset_port)
+    port_names = {design.find(node): name for node, (direction, name, _) in design.ports.items()
+                  if direction in ('input', 'inout')}
+    missing = reset_ports - set(port_names.values())
+    if missing:
+        raise CheckError(f'no input port {", ".join(sorted(missing))}')
+
+    def clock_pin(kind):
+        pins = [pin for pin, attributes in cells[kind]['pins'].items()
+                if attributes.get('clock') == 'true' and attributes.get('direction') == 'input']
+        if len(pins) != 1:
+            raise CheckError(f'cell {kind} has {len(pins)} clock pins')
+        return pins[0]
+
+    def async_pins(kind):
+        return set().union(*(names_in(parse_function(expression)) for expression in cells[kind]['async']))
+
+    def cone(roots, label):
+        """Sequential cells and ports at the start of the combinational fan-in of some nets."""
+        found_starts = set()
+        seen = set(roots)
+        queue = list(roots)
+        while queue:
+            net = queue.pop()
+            if net in constant_roots or value_of(net) is not None:
+                continue
+            found = drivers.get(net, [])
+            if not found:
+                raise CheckError(f'{label}: a net in its fan-in has no driver')
+            if len(found) > 1:
+                raise CheckError(f'{label}: a net in its fan-in has {len(found)} drivers')
+            source = found[0][0]
+            if source is None:
+                found_starts.add(('port', net))
+                continue
+            source_kind, _, source_wired = design.leaves[source]
+            if kinds[source_kind] == 'logic':
+                for input_pin, input_nodes in source_wired.items():
+                    if cells[source_kind]['pins'][input_pin].get('direction') != 'input':
+                        continue
+                    for input_node in input_nodes:
+                        input_root = design.find(input_node)
+                        if input_root not in seen:
+                            seen.add(input_root)
+                            queue.append(input_root)
+                continue
+            found_starts.add(('cell', source))
+        return found_starts
+
+    def gate_enables(number, label):
+        """Enable nets of the clock gates in front of a flop's clock pin."""
+        kind = design.leaves[number][0]
+        nodes = pin_nodes(number)
+        net = nodes.get(clock_pin(kind))
+        if net is None:
+            raise CheckError(f'{label}: clock pin is not connected')
+        enables = []
+        seen = {net}
+        queue = [net]
+        while queue:
+            net = queue.pop()
+            if net in constant_roots:
+                raise CheckError(f'{label}: clock pin is tied')
+            found = drivers.get(net, [])
+            if len(found) != 1:
+                raise CheckError(f'{label}: a net on its clock path has {len(found)} drivers')
+            source = found[0][0]
+            if source is None:
+                continue
+            source_kind, source_instance, source_wired = design.leaves[source]
+            source_pins = cells[source_kind]['pins']
+            gate_output = found[0][1]
+            if kinds[source_kind] == 'logic':
+                inputs = [pin for pin, attributes in source_pins.items() if attributes.get('direction') == 'input']
+            elif source_pins[gate_output].get('clock_gate_out_pin') == 'true':
+                inputs = [pin for pin, attributes in source_pins.items()
+                          if attributes.get('direction') == 'input' and attributes.get('clock_gate_clock_pin') != 'true']
+                enables.extend(design.find(node) for pin in inputs for node in source_wired.get(pin, []))
+                inputs = [pin for pin, attributes in source_pins.items() if attributes.get('clock_gate_clock_pin') == 'true']
+            else:
+                raise CheckError(f'{label}: clock path passes {source_instance} ({source_kind}), no clock gate')
+            for pin in inputs:
+                for node in source_wired.get(pin, []):
+                    root = design.find(node)
+                    if root not in seen:
+                        seen.add(root)
+                        queue.append(root)
+        return enables
+
+    front = sorted(start[1] for start in starts
+                   if start[0] == 'cell' and kinds[design.leaves[start[1]][0]] == 'sequential')
+    reached = {}
+    front_starts = set()
+    for number in front:
+        kind, instance, wired = design.leaves[number]
+        excluded = async_pins(kind) | {clock_pin(kind)}
+        roots = [design.find(node) for pin, nodes in wired.items()
+                 if cells[kind]['pins'][pin].get('direction') == 'input' and pin not in excluded
+                 for node in nodes]
+        roots += gate_enables(number, instance)
+        for start in cone(roots, instance):
+            front_starts.add(start)
+            if start[0] == 'port':
+                if port_names.get(start[1]) in reset_ports:
+                    reached.setdefault(('port', port_names[start[1]]), []).append(instance)
+                continue
+            source_kind, source_instance, _ = design.leaves[start[1]]
+            if kinds[source_kind] != 'sequential':
+                continue
+            nodes_of = pin_nodes(start[1])
+            for expression in set(cells[source_kind]['async']):
+                tree = parse_function(expression)
+                inputs = {name: value_of(nodes_of[name]) if name in nodes_of else None
+                          for name in names_in(tree)}
+                if evaluate(tree, inputs) != 0:
+                    reached.setdefault(('cell', source_instance), []).append(instance)
+                    break
+
     flops = sum(1 for start in starts if start[0] == 'cell' and kinds[design.leaves[start[1]][0]] != 'macro')
     ports = sum(1 for start in starts if start[0] == 'port')
     for instance, (kind, live, labels) in sorted(failures.items()):
         more = f' and {count(len(labels) - 1, "other SRAM input pin")}' if len(labels) > 1 else ''
         print(f'FAIL: {instance} ({kind}, asynchronous {live} not tied inactive) reaches {labels[0]}{more}')
+    for (what, name), loads in sorted(reached.items()):
+        loads = sorted(set(loads))
+        more = f' and {count(len(loads) - 1, "other register")}' if len(loads) > 1 else ''
+        source = f'reset port {name}' if what == 'port' else f'{name}, with a live asynchronous clear or set,'
+        print(f'FAIL: {source} reaches the data or clock gate enable of {loads[0]}{more} in front of SRAM inputs')
     if pin_count == 0:
         raise CheckError('the SRAMs have no input pins to check')
     summary = (f'{count(len(srams), "SRAM")}, {count(pin_count, "input pin")} of which {tied_count} tied, '
-               f'{count(flops, "flop")} and {count(ports, "port bit")} in their fan-in')
+               f'{count(flops, "flop")} and {count(ports, "port bit")} in their fan-in, '
+               f'{count(len(front_starts), "start point")} in the fan-in of those flops')
+    status = 0
     if failures:
         flagged = count(len(failures), 'flop')
         print(f'FAIL: {flagged} with a live asynchronous clear or set in the fan-in of SRAM inputs ({summary})')
-        return 1
-    print(f'PASS: no flop with an asynchronous clear or set drives an SRAM input ({summary})')
-    return 0
+        status = 1
+    if reached:
+        flagged = count(len(reached), 'source')
+        print(f'FAIL: {flagged} of a reset that is not registered in front of SRAM input flops ({summary})')
+        status = 1
+    if status == 0:
+        print(f'PASS: no flop with an asynchronous clear or set drives an SRAM input, and a reset reaches '
+              f'those flops only through flops without one ({summary})')
+    return status
 
 
 if __name__ == '__main__':
