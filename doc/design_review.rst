@@ -237,3 +237,20 @@ After release 1.1, timed simulation of the RTL with short reset pulses near a tr
      - moderate
      - Both figures count the SRAM clock pins, and the report stops unless it finds six.
      - ``make clock-report`` and ``make clock-report-routed`` in ``make signoff``
+
+After release 1.2, an event-driven simulation of the RTL in which the core reset reached the bridge and the memory strobes later than the control register showed the fault below. Release 1.3 carries the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5
+     - With table 1 active, a single word write of 0xDEADBEEF to table 0 word 100, and ``core_rst_n`` falling shortly before the edge at which the register file sets the table strobe: the synchronized reset cleared TABLE_SELECT at that edge but reached the strobe's reset term and the bridge 0.2 to 0.6 ns after it. The strobe was set while table 0 became the NCO's table, so table 0 took the NCO's address and word 0 of the table that is active after the reset was overwritten. Each register in front of an SRAM input sampled the asynchronous assertion on its own.
+     - serious
+     - A flop without a clear registers the synchronized core reset. Every register in front of an SRAM input, and every register whose output reaches the data or clock gate enable of one, takes that copy synchronously, so all of them see an assertion at the same edge.
+     - ``make sram-inputs`` on the synthesized netlist, which also traces the data and clock gate enables of every register in front of an SRAM input, and named 168 sources of an unregistered reset on the netlist of release 1.2 and none on 1.3; ``make sram-inputs-bad`` on a small netlist with a strobe reset from a reset synchronizer and a clock gate enabled from the reset port

@@ -8,23 +8,23 @@ Clocks
 
 ``core_clk`` comes from the DDS divider (2.24 GHz divided by 16) and enters at the lower-left corner of the macro, next to the DDS port. The macro's own tree is balanced from that pin. The port budgets count from the mean clock arrival at the macro's registers, which the constraints of the views name as a reference pin, so the chip must deliver the clock to the DDS core and to the sigma-delta modulator with the macro's insertion delay in mind.
 
-.. list-table:: Clock arrival inside the macro, from its clock pin (runs/15-release-signoff.rst)
+.. list-table:: Clock arrival inside the macro, from its clock pin (runs/21-release-1.3.rst)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``, mean at the registers (ns)
      - ``fabric_clk``, mean at the registers (ns)
    * - slow_1p08V_125C
-     - 1.945
-     - 0.446
+     - 1.878
+     - 0.459
    * - typ_1p20V_25C
-     - 1.238
-     - 0.283
+     - 1.196
+     - 0.291
    * - fast_1p32V_m40C
-     - 0.846
-     - 0.193
+     - 0.815
+     - 0.197
 
-At the slow corner every core port register lies within 0.125 ns of the mean (``scripts/clock_report.py --spef`` on the signed database). A chip register that takes the DDS port's data on the same edge sees it change no earlier than the fast model's clock-to-output, 0.891 ns after the edge at the macro's ``core_clk`` pin (the earliest of the ``dds_*`` outputs at the 20 fF load, in the fast model with the early derate). At the fast corner the clock reaches the macro's registers 0.846 ns after the pin on the mean, and the sign-off's output hold at the DDS port, against a hold budget of 0 at the reference pin, keeps +0.113 ns at ``dds_offset[27]``, the output of that earliest arc. Inside the macro, hold at the fast corner keeps 0.031 ns. The chip's hold at the DDS port is met where the DDS core's clock arrives at most that clock-to-output, less the DDS registers' own hold time, after the macro's pin.
+At the slow corner every core port register lies within 0.074 ns of the mean (``scripts/clock_report.py --spef`` on the signed database). A chip register that takes the DDS port's data on the same edge sees it change no earlier than the fast model's clock-to-output, 0.907 ns after the edge at the macro's ``core_clk`` pin (the earliest of the ``dds_*`` outputs at the 20 fF load, ``dds_offset[11]`` falling, in the fast model with the early derate). At the fast corner the clock reaches the macro's registers 0.815 ns after the pin on the mean, and the sign-off's output hold at the DDS port, against a hold budget of 0 at the reference pin, keeps +0.157 ns at ``dds_offset[11]``, the output of that earliest arc. Inside the macro, hold at the fast corner keeps 0.041 ns. The chip's hold at the DDS port is met where the DDS core's clock arrives at most that clock-to-output, less the DDS registers' own hold time, after the macro's pin.
 
 ``fabric_clk`` is the AHB-Lite clock at 50 MHz. It is asynchronous to ``core_clk`` and is never timed against it, because every crossing goes through the bridge's handshake inside the macro.
 
@@ -35,7 +35,7 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and may be asserted independently. Each is synchronized inside the macro. The AHB master that drives the macro's slave port must be held in reset by ``fabric_rst_out_n``, the macro's synchronized fabric reset, because the bridge records no transfer before that output rises. What each reset alone does is given in the specification, section Clocks, resets and modes.
 
-A core reset of any length, even far shorter than a core cycle, ends a transfer that meets it with ERROR, and such a transfer has no effect after the reset. Only an SRAM window write that the core had already performed keeps its effect. A fabric reset drops a pending transfer without a response, and the bridge takes no address phase while it is in reset, so a master whose outputs outlast ``fabric_rst_out_n`` by a cycle cannot start a transfer. The SRAM inputs are driven only by registers that change at ``core_clk`` edges, so a core reset never disturbs the SRAMs, but the registers that take the reset synchronously need ``core_clk`` running while the reset is applied, for at least the two cycles that the reset synchronizer holds it after release.
+A core reset of any length, even far shorter than a core cycle, ends a transfer that meets it with ERROR, and such a transfer has no effect after the reset. Only an SRAM window write that the core had already performed keeps its effect. A fabric reset drops a pending transfer without a response, and the bridge takes no address phase while it is in reset, so a master whose outputs outlast ``fabric_rst_out_n`` by a cycle cannot start a transfer. The SRAM inputs are driven only by registers that change at ``core_clk`` edges and that take the core reset together, from a registered copy, at the second edge after its assertion, so a core reset never disturbs the SRAMs. These registers need ``core_clk`` running from the assertion of ``core_rst_n`` until at least three edges after it rises, because they are cleared from the copy and the reset synchronizer holds the reset for two edges after release.
 
 Port budgets
 ------------
@@ -69,17 +69,17 @@ Supplies and layers
 
 The macro's supply pins are its vertical TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um per net (19 for VDD and 20 for VSS). TopMetal2 is free for the chip's grid, which must cross the stripes and join them with TopVia2 arrays. Signals use Metal1 to Metal5 only.
 
-The static IR drop of the specification, 3% per rail, is shared between the chip and the macro. The macro's figure assumes horizontal TopMetal2 straps 20 um wide, each net every 300 um, with the first VDD strap 75 um and the first VSS strap 225 um above the macro's lower edge, and it is fed only at their crossings with the stripes (``make feed-points``, runs/13-ir-feed-points.rst). From those crossings to the cells the macro takes 0.115% on VDD and 0.107% on VSS at 56.2 mW (runs/15-release-signoff.rst), and leaves the rest of the 3% to the chip's straps, bumps and package. A sparser pattern lengthens the run along each stripe and adds to the macro's share. Every grid segment, TopMetal1 included, is within the technology LEF's DC current limits at that power, the worst at Metal1 at 28% of its limit, with TopMetal1 at 1.8% (0.59 mA on a 2.2 um stripe, ``scripts/current_density.py``).
+The static IR drop of the specification, 3% per rail, is shared between the chip and the macro. The macro's figure assumes horizontal TopMetal2 straps 20 um wide, each net every 300 um, with the first VDD strap 75 um and the first VSS strap 225 um above the macro's lower edge, and it is fed only at their crossings with the stripes (``make feed-points``, runs/13-ir-feed-points.rst). From those crossings to the cells the macro takes 0.116% on VDD and 0.124% on VSS at 58.4 mW (runs/21-release-1.3.rst), and leaves the rest of the 3% to the chip's straps, bumps and package. A sparser pattern lengthens the run along each stripe and adds to the macro's share. Every grid segment, TopMetal1 included, is within the technology LEF's DC current limits at that power, the worst at Metal1 at 28% of its limit, with TopMetal1 at 2.1% (0.68 mA on a 2.2 um stripe, ``scripts/current_density.py``).
 
 Metal fill
 ----------
 
-The macro carries no metal or active fill, and it was extracted and timed without any. The chip's fill may enter the macro on every layer, Activ and GatPoly to TopMetal2, as the kit's fill generator draws it (floating, at its own spacing from drawn shapes), and the density rules are judged at the chip with the macro filled. The macro's timing views do not include the coupling of that fill. The worst setup slack inside the macro is +0.131 ns at the slow corner, and the chip's sign-off must extract the macro with its fill to confirm it.
+The macro carries no metal or active fill, and it was extracted and timed without any. The chip's fill may enter the macro on every layer, Activ and GatPoly to TopMetal2, as the kit's fill generator draws it (floating, at its own spacing from drawn shapes), and the density rules are judged at the chip with the macro filled. The macro's timing views do not include the coupling of that fill. The worst setup slack inside the macro is +0.276 ns at the slow corner (runs/21-release-1.3.rst), and the chip's sign-off must extract the macro with its fill to confirm it.
 
 Scan
 ----
 
-Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_mode`` and ``scan_enable`` high in shift. In functional use both must be tied or driven low. Chain 7 starts with the fabric-domain flops and passes into core flops through a lockup latch. In test mode the reset synchronizers are bypassed, so ``core_rst_n`` and ``fabric_rst_n`` control the flops directly. The 140 spare flops are of the scan type but on no chain, so a register taken from a spare in a metal-only change is not scanned. In release 1.2 the chains hold 4,291 flops, 537 in chains 0 to 2 and 536 in the others, and chain 7 starts with 102 fabric-domain flops.
+Full scan uses 8 chains between ``scan_in[i]`` and ``scan_out[i]``, with ``test_mode`` and ``scan_enable`` high in shift. In functional use both must be tied or driven low. Chain 7 starts with the fabric-domain flops and passes into core flops through a lockup latch. In test mode the reset synchronizers are bypassed, so ``core_rst_n`` and ``fabric_rst_n`` control the flops directly. The 140 spare flops are of the scan type but on no chain, so a register taken from a spare in a metal-only change is not scanned. In release 1.3 the chains hold 4,293 flops, 537 in chains 0 to 4 and 536 in the others, and chain 7 starts with 102 fabric-domain flops.
 
 Spare cells
 -----------
@@ -93,7 +93,7 @@ The spare gates' inputs are tied low and their outputs are open. The spare flops
 Metal-only changes
 ------------------
 
-A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. At commit 4300ff5, ``make eco-trial`` runs the procedure on the signed database of 1.1 from end to end, with the trial's own sign-off and its scan shift simulation, and ``make eco-trial-layout`` then runs the stricter antenna deck and the kit's extra DRC deck on its GDS. The trials are recorded in runs/17-metal-eco-trial.rst and runs/18-release-1.1.rst. The later stage that holds every other net while it routes the changed ones (commit 8b31493, runs/19-release-1.2-base-and-stage.rst) is not finished, and release 1.2 keeps its spares free, so a metal-only change of 1.2 starts from the procedure below on the 1.2 database.
+A change of logic found after the base masks are made is mended in the metal and via layers, from the spares. At commit 4300ff5, ``make eco-trial`` runs the procedure on the signed database of 1.1 from end to end, with the trial's own sign-off and its scan shift simulation, and ``make eco-trial-layout`` then runs the stricter antenna deck and the kit's extra DRC deck on its GDS. The trials are recorded in runs/17-metal-eco-trial.rst and runs/18-release-1.1.rst. The later stage that holds every other net while it routes the changed ones (commit 8b31493, runs/19-release-1.2-base-and-stage.rst) is not finished, and releases 1.2 and 1.3 keep their spares free, so a metal-only change of 1.3 starts from the procedure below on the 1.3 database.
 
 1. The RTL, bench and document changes are written as patches in ``eco/NAME`` and applied to a copy, so that the released files stay as they are and the start database can be rebuilt.
 2. The copy is synthesized with the flow's own script, in a variant of its own.
@@ -144,6 +144,6 @@ Hand-off views
 
 Each timing model is written in a session with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level. ``write_timing_model`` lays out the arcs, and every setup, hold and clock-to-output figure is then timed again in the same session with the sign-off's 5% derates, because the model writer leaves the derates out and counts an output's own wire into its driver's load twice. The slow and typical models give the late clock-to-output, for setup. The fast model gives the early one, because it serves hold at the chip. The macro's arcs carry the derates already, so the chip must not derate them again. The resets' arcs (``core_rst_n``, ``fabric_rst_n``, which have no port delay) keep the model writer's figures, and the models have no separate minimum arcs.
 
-The view check (``scripts/check_views.py``) times the signed database afresh at each corner with the sign-off extraction and compares every port arc of the DDS, sigma-delta, calibration and AHB interfaces with the model, within 5 ps. In runs/15-release-signoff.rst the largest difference was 1.9 ps, at the slow ``dds_offset[29]`` clock-to-output, and no arc was off by more than 5 ps.
+The view check (``scripts/check_views.py``) times the signed database afresh at each corner with the sign-off extraction and compares every port arc of the DDS, sigma-delta, calibration and AHB interfaces with the model, within 5 ps. In runs/21-release-1.3.rst the largest difference was 1.4 ps, at the slow ``sdm_offset[22]`` clock-to-output, and no arc was off by more than 5 ps.
 
 The constraints of the views stand alone. Each port budget counts from a reference pin, the register clock pin nearest the mean arrival of its clock at every corner, and the file gives that pin's latency against the mean. Sign-off picks the pin at each corner on its own, so its reference can differ from the views' by a few picoseconds. In functional use ``scan_enable`` and ``test_mode`` are held at 0. The timing models count the port budgets from the macro's pins, with the clock latency inside the macro included, so a chip-level tree should balance to the macro's ``core_clk`` pin and not to its registers.

@@ -264,7 +264,7 @@ Clocks, resets and modes
 
 The two clocks are never timed against each other in functional mode, and every crossing goes through the AHB bridge. The sigma-delta port stays on ``core_clk``, and ``sdm_valid`` marks the cycle that carries a new sample, so the block has no divided clock.
 
-Each domain has its own reset input, asserted asynchronously and released through a two-stage reset synchronizer in its own domain. In test mode the synchronizers are bypassed so that the reset ports control the flops directly. Every register that drives an SRAM input, directly or through logic, either has no reset or takes the core reset at a ``core_clk`` edge, so that a reset can neither change an SRAM input between clock edges nor raise an SRAM enable.
+Each domain has its own reset input, asserted asynchronously and released through a two-stage reset synchronizer in its own domain. In test mode the synchronizers are bypassed so that the reset ports control the flops directly. A flop without a clear, ``core_sync_reset_n``, registers the synchronized core reset at every ``core_clk`` edge. Every register that drives an SRAM input, directly or through logic, either has no reset or takes this copy synchronously, and so does every register whose output reaches the data or the clock gate enable of such a register. A reset can therefore neither change an SRAM input between clock edges nor raise an SRAM enable. All these registers see an assertion at the same edge, the second after it, so an SRAM access that was set up before that edge completes with the enable, address and data that it was set up with, and the table select never changes under a table strobe. They also leave the reset one edge after the rest of the core. The copy samples an asynchronous assertion and can resolve late at that edge, but it has most of a core cycle to settle before its loads take it.
 
 .. list-table:: What each reset alone does
    :header-rows: 1

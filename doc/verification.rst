@@ -120,13 +120,13 @@ From ``signoff run --only coverage,mutants`` on the RTL with the shared delay, s
 
 The one survivor of that draw holds bit 10 of the complement's rounded value at 0 in the lower saturation compare of ``saturating_register``. It has no effect on any output, although the tool did not prove it. For a value v at or above -131072, the low 17 bits k of v are v + 131072, and the mutant compares v - 1024 against -131072 only when bit 10 of k is set, so k is at least 1024 and the compare stays false. Below -131072 the mutant makes v smaller still, and the compare stays true.
 
-On the RTL of release 1.2 (commit c14921d), ``signoff run --only lock,design,bench,coverage,mutants,faults`` gave 99.2% of lines (610 of 615) and 98.8% of branches (242 of 245), with the same lines unreached, and caught 30 of 30 drawn mutants (2 more proved equivalent, 1 set aside) and 20 of 20 in control logic.
+On the RTL of release 1.3 (commit 0b55a54), ``signoff run --only lock,design,bench,coverage,mutants,faults`` gave 99.2% of lines (632 of 637) and 98.8% of branches (251 of 254), with the same lines unreached, and caught 28 of 30 drawn mutants (1 more proved equivalent) and 20 of 20 in control logic (1 set aside by rule). The two survivors are ``waveform_valid`` held at 0 in the source's busy term, which the table below gives from an earlier draw, and ``status_source_busy`` of the sequencer without its reset. The second changes STATUS.SOURCE_BUSY only during a core reset, when every transfer ends with ERROR. With ``core_clk`` running, as the reset requires, the register then takes the source's busy term, which the reset clears within two edges, so it reads 0 before any transfer can reach it. The tool did not prove it equivalent.
 
 Four mutants of the mended bridge were also made by hand, outside the sign-off's draw, and run with ``resets`` and ``registers``. Loading the hold registers on the address phase again fails both runs, and a clear hold-off of one cycle in place of two fails the double pulses of ``resets`` (46 of 720). Two survive. Dropping the core copy of the flag from the accept term changes nothing, because the request-seen-low bit is cleared while that copy is set and can only be set again after it clears, so the term is redundant. Keeping the request-seen-low bit while the copy is set is not redundant, but it only matters when the flag's synchronizer resolves a core cycle ahead of the request's, after the fabric edge that both drops an errored request and clears the flag. A zero-delay simulation, in which both synchronizers take exactly two edges, cannot show that, and the bench has no test that forces it. This is an open weakness of the bench.
 
 The draw at commit ffca84d, before the shared modules, left three other survivors. They are weaknesses of observability at the ports, not of the bench's checks, and none could be proved equivalent by the tool within its time.
 
-.. list-table:: Surviving mutants of earlier draws
+.. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
@@ -137,6 +137,8 @@ The draw at commit ffca84d, before the shared modules, left three other survivor
      - a write then also updates the SRAM's read data, but the NCO read register and the AHB read register load only in the cycle after their own read
    * - ``waveform_valid`` held at 0 in the source's busy term
      - STATUS.SOURCE_BUSY then falls one cycle early at the end of a run, which no AHB access can resolve across the clock crossing
+   * - ``status_source_busy`` of the sequencer never reset (draw of release 1.3)
+     - STATUS.SOURCE_BUSY differs only while the core is in reset, when no transfer reaches it
 
 Design review faults
 --------------------
@@ -227,8 +229,8 @@ Own checks
      - both leave the spare flops out of the scan flops by name and print their count, and then hold every other scan flop to a chain
      - the same databases with the spares counted (``make check-floorplan-spares-bad``, ``make scan-shift-spares-bad``)
    * - ``scripts/check_sram_inputs.py``
-     - in the synthesized netlist, every flop in the combinational fan-in of an input pin of the six SRAMs has its asynchronous clear and set tied inactive, so that no reset changes an SRAM input between ``core_clk`` edges (``make sram-inputs``, in ``make ci`` and ``make signoff``). An unread line, a missing SRAM, an unknown cell or an undriven net stops it
-     - a small netlist with an asynchronously cleared flop in front of an SRAM enable and a reset-free one in front of an address bit (``make sram-inputs-bad``, in ``make ci``), and the RTL of commit 8b31493 synthesized by hand, where it named 175 flops
+     - in the synthesized netlist, every flop in the combinational fan-in of an input pin of the six SRAMs has its asynchronous clear and set tied inactive, so that no reset changes an SRAM input between ``core_clk`` edges. The combinational fan-in of each such flop's data pins, and of the enables of the clock gates in front of its clock pin, holds no flop with a live asynchronous clear or set and no reset port, so that the reset reaches these flops only through flops that change at clock edges and all of them see it at the same edge (``make sram-inputs``, in ``make ci`` and ``make signoff``). An unread line, a missing SRAM or reset port, an unknown cell, an undriven net or a clock path through a flop or latch other than a clock gate stops it
+     - two small netlists (``make sram-inputs-bad``, in ``make ci``): one with an asynchronously cleared flop in front of an SRAM enable and a reset-free one in front of an address bit, and one with an SRAM enable flop whose synchronous reset comes from a reset synchronizer flop, a flop behind a clock gate enabled from the reset port, and a flop reset from a registered copy, which must not be named. The RTL of commit 8b31493, synthesized by hand, named 175 flops of the first kind, and the synthesized netlist of release 1.2 (commit 24d7b6b) named 168 sources of the second kind: the reset synchronizer, the reset port through the test-mode bypass, the bridge's core side, FREQUENCY, DELAY, the access pulses, the capture and tap-update valids, the capture registers and the crossover's and delay line's data registers
    * - ``scripts/eco_patch.py``
      - the changed endpoints between a signed netlist and a resynthesized one, decided by structure or proved with z3, and a patch of spare kinds whose cut points and result are proved equal to the new netlist before it is written
      - three small cases (``make eco-patch-cases``): a new signal from a port the old design lacks, a register moved to another clock, and a found patch with one cut point moved to a wrong net before the final proof

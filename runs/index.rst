@@ -346,6 +346,16 @@ Every run that decided something is listed here, failed ones too, with a short r
      - 0
      - 42,405
      - 66.0%
+   * - release 1.3: fresh make signoff with the locked limits compared, and --release (runs/21-release-1.3.rst)
+     - 0b55a54
+     - GDS after the ECO, sign-off PASS and release PASS with the renewed record compared, own scripts passed
+     - +0.276
+     - 0.0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 42,955
+     - 66.1%
 
 The placement in CI gains 0.145 ns over the first one. Two changes came between them, the flow-only budget of ``scan_enable`` moved to the whole period (runs/03-clock-tree.rst) and the bridge fix of commit ffca84d, and which of them moved the figure was not separated.
 
